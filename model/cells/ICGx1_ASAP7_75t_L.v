@@ -1,0 +1,20 @@
+// ------------------------------------------------------------------
+// ICGx1_ASAP7_75t_L.v  Simulation model of the kit clock gate
+// ------------------------------------------------------------------
+module ICGx1_ASAP7_75t_L (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+
+  reg enable_latched;
+
+  // transparent while the clock is low
+  always @(CLK or ENA or SE) begin
+    if (!CLK) enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
