@@ -1,0 +1,20 @@
+// ------------------------------------------------------------------
+// plcr_sync2.sv  Two-stage synchronizer for one level signal
+// ------------------------------------------------------------------
+module plcr_sync2 (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
+endmodule
