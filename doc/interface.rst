@@ -284,17 +284,19 @@ cycle 9), and counters 4 and 5 are updated at the end of cycle T(n) + 9.
 --------------
 
 ``*_rfd_ready`` is a registered output. It is high in cycle c + 1 if and only
-if the slot schedule runs in cycle c + 1 and the count N(c) at the end of
-cycle c is at most 62. N(c) is the number of refunds accepted up to and
-including cycle c, less those dropped by the range check up to cycle c, less
-those read from the queue by the end of cycle c. The count includes a refund
-sampled at the pins in cycle c and one at the range check, and since at most
-one refund is accepted per cycle the queue never holds more than 63 entries.
+if the slot schedule runs in cycle c and Q(c) + R(c) is at most 63. Q(c) is the
+number of valid refunds written into the queue up to and including the end of
+cycle c, less those read from it by the end of cycle c. R(c) is 1 when
+``*_rfd_ready`` is high in cycle c, whether or not a refund is offered then,
+because the refund at the pins in cycle c is not yet registered when the next
+ready is computed. A refund dropped by the range check is never counted in Q.
+The queue therefore never holds more than 64 entries.
 
-``*_rfd_ready`` is therefore low in reset, during the restamp pass and in BIST
-mode, and it first rises in the cycle of the first ``slot_start``. At one
-refund per slot the count stays far below the limit, so the link sustains one
-refund every four cycles.
+``*_rfd_ready`` is low in reset, during the restamp pass and in BIST mode, and
+it first rises in the cycle after the first ``slot_start``. At one refund per
+slot the count stays far below the limit, so the link sustains one refund
+every four cycles. With refunds offered in every cycle the queue fills, and
+``*_rfd_ready`` then admits one refund per slot.
 
 6. Register port
 ================

@@ -23,7 +23,7 @@ CREDIT_LIMIT = (1 << 23) - 1
 COUNTER_MASK = 0xFFFFFFFF
 SUBSCRIBER_MASK = 0xFFF
 LENGTH_MASK = 0x3FFF
-QUEUE_READY_LIMIT = 62
+QUEUE_READY_LIMIT = 63
 
 # Colours and buckets
 GREEN, YELLOW, RED, BAD_COLOR = 0, 1, 2, 3
@@ -242,6 +242,7 @@ class Direction:
         self.fifo = deque()
         self.head = None
         self.held = 0
+        self.ready = False
 
         # issue state
         self.accepted_descriptor = None
@@ -322,7 +323,7 @@ class Direction:
 
     def rfd_ready(self):
         """rfd_ready in the current cycle."""
-        return self.running(self.cycle) and self.held <= QUEUE_READY_LIMIT
+        return self.ready
 
     # ------------------------------------------------------------------
     # Cycle loop
@@ -344,7 +345,7 @@ class Direction:
     def _step(self, cycle):
         phase = cycle % SLOT_CYCLES
         running = self.running(cycle)
-        ready = running and self.held <= QUEUE_READY_LIMIT
+        ready = self.ready
         held = self.held
 
         # refund pins
@@ -391,6 +392,9 @@ class Direction:
                 self._count(MISALIGNED_DESCRIPTORS, 1)
 
         self.held = held
+
+        # rfd_ready of the next cycle: a high ready counts as a refund taken
+        self.ready = running and len(self.fifo) + int(ready) <= QUEUE_READY_LIMIT
 
     def _register_request(self, cycle):
         if not self.register_requests:
