@@ -53,14 +53,14 @@ module plcr_counters (
 
   // counters, one clock gate each
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic [31:0] value;
+
     plcr_icg u_gate (
       .clk         (clk),
       .enable      (rst || hit[i]),
       .test_enable (test_enable),
       .gated_clk   (count_clk[i])
     );
-
-    logic [31:0] value;
 
     always_ff @(posedge count_clk[i]) begin
       if (rst) begin

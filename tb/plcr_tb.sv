@@ -111,6 +111,19 @@ module plcr_tb;
   initial cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
 
+  // assertion: register port outputs move only on the rising edge of reg_clk
+  logic        ack_after_rise;
+  logic [31:0] rdata_after_rise;
+
+  always @(posedge reg_clk) begin
+    #(2.5ns);
+    ack_after_rise   = reg_ack;
+    rdata_after_rise = reg_rdata;
+    #(5ns);
+    if (reg_ack !== ack_after_rise || reg_rdata !== rdata_after_rise)
+      fail("register port output changed between two rising edges of reg_clk");
+  end
+
   // ================================================================
   // Device under test
   // ================================================================
@@ -1907,6 +1920,7 @@ module plcr_tb;
     int          unit_rate;
     int          wrap_pair;
     int          witness;
+    int          big_credit;
     longint      start;
     longint      first_touch;
     longint      last_touch;
@@ -1924,6 +1938,9 @@ module plcr_tb;
     unit_rate = pick_subscriber(0, 2);
     wrap_pair = pick_subscriber(0, 5);
     witness   = pick_subscriber(1, 6);
+    big_credit = pick_subscriber(0, 7);
+    write_profile(0, 4, make_profile(1021, 1093, 0, 262143, 262143, 0, 0));
+    write_meter(0, big_credit, 0, 0, 4);
     write_full(0, slow_rate, 1);
     write_full(0, unit_rate, 2);
     write_full(0, wrap_pair, 3);
@@ -1963,6 +1980,13 @@ module plcr_tb;
     inject_descriptor(0, last_touch, slow_rate, 1, 0);
     inject_descriptor(0, last_touch + 4, unit_rate, 1, 0);
     traffic_until[1] = last_touch + 4;
+
+    // over 3,072 units of credit, so every radix-4 digit of the elapsed count is
+    // used; the committed rate stays below its cap
+    wait_until(epoch + 64 * 3700);
+    read_meter(0, big_credit, word);
+    $display("idle_wrap: %0d and %0d tokens after %0d idle units", word[21:0], word[43:22], word[55:44]);
+    if (word[21:0] < 22'd3000000 || word[43:22] < 22'd3000000) fail("idle_wrap: large-elapsed meter read back too little credit");
     wait_until(last_touch + 1);
     starve_check[1] = 1'b0;
     $display("idle_wrap: %0d free downstream operations before the starved window, none during it", free_ops[1]);
@@ -2351,6 +2375,27 @@ module plcr_tb;
       reg_read(ADDR_BIST_STATUS, value);
       if (value[1:0] !== 2'b11) fail($sformatf("BIST_STATUS 0x%08h after a faulty run", value));
       expect_register(ADDR_BIST_FAIL, expected_fail, "BIST_FAIL with faulty profile macros");
+
+      // a second run with one faulty downstream bank alone
+      plcr_sram_fault_pkg::read_fault    = 3'b001;
+      plcr_sram_fault_pkg::instance_part = "u_ds.g_bank[1]";
+      bist_start = 1'b0;
+      wait_cycles(8);
+      bist_start = 1'b1;
+      wait_cycles(16);
+      guard = 0;
+      while (bist_done !== 1'b1) begin
+        @(negedge clk);
+        guard++;
+        if (guard > 20000) fail("watchdog: bist_done never rose in the single-bank run");
+      end
+      bist_start = 1'b0;
+      wait_cycles(8);
+      if (bist_fail !== 1'b1) fail("bist_fault: single faulty bank not seen on bist_fail");
+      reg_read(ADDR_BIST_STATUS, value);
+      if (value[1:0] !== 2'b11) fail($sformatf("BIST_STATUS 0x%08h after the single-bank run", value));
+      expect_register(ADDR_BIST_FAIL, 32'd1 << (NUM_BANKS + 3), "BIST_FAIL with downstream bank 1 faulty");
+      plcr_sram_fault_pkg::instance_part = "";
     end else begin
       $display("FIGURE bist_cycles %0d", finished - started);
       if (bist_fail !== 1'b0) fail("bist_fail high after a fault-free run");
@@ -2370,6 +2415,18 @@ module plcr_tb;
     reg_read(ADDR_CORE_STATUS, value);
     if (value[2:0] !== 3'b100) fail($sformatf("CORE_STATUS 0x%08h after leaving BIST", value));
     check_all_counters();
+
+    // a passing run leaves the checkerboard background in every word
+    if (!faulty) begin
+      for (int d = 0; d < 2; d++) begin
+        for (int index = 0; index < 4; index++) begin
+          for (int bit_index = 0; bit_index < 90; bit_index++)
+            profile_word[d][index][bit_index] = 1'(bit_index) ^ 1'(index);
+          profile_word[d][index][127:90] = '0;
+          check_profile(d, index);
+        end
+      end
+    end
   endtask
 
   // ================================================================

@@ -21,7 +21,7 @@ module fakeram_256x128 (
       else begin
         rd_out <= mem[addr_in];
         // read fault selected by the testbench
-        if (plcr_sram_fault_pkg::read_fault[1]) begin
+        if (plcr_sram_fault_pkg::read_fault[1] && plcr_sram_fault_pkg::selected($sformatf("%m"))) begin
           rd_out[0] <= 1'b0;
         end
       end

@@ -21,7 +21,7 @@ module fakeram_256x64 (
       else begin
         rd_out <= mem[addr_in];
         // read fault selected by the testbench
-        if (plcr_sram_fault_pkg::read_fault[0]) begin
+        if (plcr_sram_fault_pkg::read_fault[0] && plcr_sram_fault_pkg::selected($sformatf("%m"))) begin
           rd_out[0] <= 1'b0;
         end
       end

@@ -22,7 +22,7 @@ module fakeregfile_64x64 (
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
       // read fault selected by the testbench
-      if (plcr_sram_fault_pkg::read_fault[2]) begin
+      if (plcr_sram_fault_pkg::read_fault[2] && plcr_sram_fault_pkg::selected($sformatf("%m"))) begin
         rdata_out[0] <= 1'b0;
       end
     end
