@@ -92,7 +92,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/plcr_func.sdc"
+      "constraints/plcr_flow.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,36 @@
+# ------------------------------------------------------------------
+# Makefile  Build, test and sign-off targets of plcr
+# ------------------------------------------------------------------
+SHELL    := /bin/bash
+SIGNOFF  ?= signoff
+CONFIG   := signoff/plcr.toml
+
+include flow/flow.mk
+
+.PHONY: all ci check-function early cases model clean
+
+all: place
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+# The function checks and the flow run side by side (make -j2 ci).
+ci: check-function early check-floorplan
+
+check-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/function
+
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j 4
+
+# ------------------------------------------------------------------
+# Models and directed cases
+# ------------------------------------------------------------------
+cases:
+	python3 model/make_cases.py
+
+model:
+	scripts/run_murphi.sh
+
+clean:
+	rm -rf build/flow build/signoff

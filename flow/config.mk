@@ -1,0 +1,115 @@
+# ------------------------------------------------------------------
+# config.mk  ORFS design settings for the flat plcr block
+# ------------------------------------------------------------------
+PLCR_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+
+export DESIGN_NAME     = plcr
+export DESIGN_NICKNAME = plcr
+export PLATFORM        = asap7
+export NUM_CORES       = 8
+
+# ------------------------------------------------------------------
+# Sources and constraints
+# ------------------------------------------------------------------
+# design.json holds the RTL file list, in compile order.
+ifeq ($(origin VERILOG_FILES),undefined)
+  ifeq ($(wildcard $(PLCR_ROOT)/design.json),)
+    $(error design.json is missing: it lists the RTL files)
+  endif
+  export VERILOG_FILES := $(addprefix $(PLCR_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PLCR_ROOT)/design.json'))['files']))"))
+endif
+export SYNTH_HDL_FRONTEND = slang
+export NUM_BANKS         ?= 8
+export VERILOG_TOP_PARAMS = NUM_BANKS $(NUM_BANKS)
+
+# The flow times all modes together at 1 GHz (plcr_flow.sdc); sign-off
+# holds each mode by its own case analysis. The SDC sources its shared part
+# relative to the project root, which is where make runs.
+export SDC_FILE               = $(PLCR_ROOT)/constraints/plcr_flow.sdc
+export PLCR_SDC               = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+SRAM_NAMES = fakeram_256x64 fakeram_256x128 fakeregfile_64x64
+
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# The kit ships no layout for fakeregfile_64x64, so its GDS cell stays empty.
+export GDS_ALLOW_EMPTY = fake.*
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+# Map at the slow corner. The stock full-adder map and the generic ABC pass
+# give slow carry chains in ASAP7, so both are off; the final ABC run maps
+# for delay with the speed script. LVT gives the flops and clock buffers,
+# SLVT is allowed where timing needs it (at most 28% of the cells).
+export CORNER         = WC
+export ASAP7_USE_VT   = LVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       = 0
+
+# ------------------------------------------------------------------
+# Timing corners
+# ------------------------------------------------------------------
+# Repair sees both corners. The SRAM views are typical only, so the same
+# Liberty serves both.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock wires are estimated on M5 (about 19 ohm/um) instead of the
+# platform's 51 ohm/um average.
+export LAYER_PARASITICS_FILE = $(PLCR_ROOT)/flow/set_rc.tcl
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+# Outline, from the synthesis of the full RTL (NUM_BANKS 8):
+#   standard cells           3139 um2   25,274 cells
+#   scan swap                 303 um2   4,161 flops at +0.0729 um2
+#   taps and end caps         154 um2   5,294 cells
+#   SRAMs                   14513 um2   16 x 702.24, 2 x 1404.48, 2 x 234.08
+#   total                   18109 um2   / 0.53 = 34168 um2, 261.4 x 130.7 at 2:1
+# The bank rows set the width: 4 pairs of 2 x 16.72 + 12 um channel with
+# 4 um between pairs (193.76), a 12 um profile channel, two profiles back
+# to back (37.44), at least 8 um of east escape and the refund RAM (8.86)
+# come to 260.1 um. The core is 262.44 x 131.22 um (4860 sites by 486
+# rows), 52.6% at the start, with a 1.08 um margin for the pins.
+export DIE_AREA  = 0 0 264.6 133.38
+export CORE_AREA = 1.08 1.08 263.52 132.3
+
+export MACRO_PLACEMENT_TCL = $(PLCR_ROOT)/flow/macro_place.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export TAPCELL_TCL         = $(PLCR_ROOT)/flow/tapcell.tcl
+export PDN_TCL             = $(PLCR_ROOT)/flow/pdn.tcl
+# The scan swap replaces every flop instance. The floorplan step writes the
+# SDC after its own hooks and would drop the exceptions on the replaced
+# registers, so the swap runs at the start of macro placement, which writes
+# no SDC. The register names are kept, so the written SDC stays valid.
+export PRE_MACRO_PLACE_TCL = $(PLCR_ROOT)/flow/scan_swap.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+export PRE_IO_PLACEMENT_TCL  = $(PLCR_ROOT)/flow/pins.tcl
+export POST_DETAIL_PLACE_TCL = $(PLCR_ROOT)/flow/post_place.tcl
+export PLACE_DENSITY         = 0.60
+
+# ------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------
+# Port budgets follow the built tree, so the SDC is read again after CTS
+# and timing is repaired there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PLCR_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0

@@ -1,0 +1,38 @@
+# ------------------------------------------------------------------
+# flow.mk  Synthesis, floorplan and placement targets
+# ------------------------------------------------------------------
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= build/flow
+
+# The platform sets DONT_USE_CELLS itself, so the list is given on the
+# command line. DFFHQx4 has no scan twin and is kept out of the netlist.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       FLOW_HOME=$(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+       DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/plcr/base
+
+.PHONY: synth floorplan place check-floorplan picture-place
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+check-floorplan: place
+	PLCR_ODB=$(FLOW_RESULTS)/3_place.odb PLCR_CONFIG=flow/config.mk \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Layout picture of the placed block, reduced for the repository
+picture-place: place
+	PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb PICTURE_PNG=$(FLOW_WORK)/place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash scripts/layout_picture.tcl
+	convert $(FLOW_WORK)/place.png -resize 800x -colors 64 doc/images/plcr_placed.png

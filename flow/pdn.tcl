@@ -1,0 +1,41 @@
+# ------------------------------------------------------------------
+# pdn.tcl  Power grid of the plcr block
+# ------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------
+# M1 and M2 rails, M5 and M6 straps, and M7 straps that are the block's
+# supply pins. M8 and M9 belong to the chip grid, which feeds the M7 straps
+# where its M8 straps cross them.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16  -pitch 10.8 -offset 2.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen's default V6 array spaces its cuts 34 nm apart, the deck wants 45.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+
+# ------------------------------------------------------------------
+# SRAM grid
+# ------------------------------------------------------------------
+# The SRAM supply pins are M4 rails across the macro. M5 straps over each
+# macro pick them up and join the core M6 straps above.
+define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram_256x128 fakeregfile_64x64} \
+  -voltage_domains CORE -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
