@@ -18,7 +18,7 @@ all: place
 ci: check-function early check-floorplan
 
 check-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j 4

@@ -158,6 +158,11 @@ The table below gives the effect of each reset alone.
                        follows the reset (section 6.4).                            completion is discarded.
    ==================  ==========================================================  ===========================================
 
+The core reset takes effect two or three cycles after ``rst_n`` falls. A
+refund accepted in those cycles, or in the first cycle of the reset, is
+discarded with the rest of the queue, like every accepted refund not yet
+applied.
+
 A meter whose operation was in flight when a core reset took effect holds the
 result of the operations admitted before some point, in admission order, so
 its tokens are not known outside the block. Software rewrites such a meter
@@ -583,7 +588,16 @@ A BIST run is made in the following order:
    the reset every profile and meter is written again, since March C−
    overwrites them.
 
-A rising edge of ``bist_start`` with ``bist_mode`` low is ignored.
+A rising edge of ``bist_start`` with ``bist_mode`` low is ignored. A start
+edge during a run restarts the run. ``bist_mode`` must be stable from at
+least one cycle before ``rst_n`` is released, since the core decides at the
+end of its reset whether a restamp pass follows.
+
+A run that passes leaves the checkerboard background of its last March
+element in every word. Bit ``i`` of the word at address ``a`` is then
+``i mod 2`` XOR ``a mod 2``, so profile 0 reads 0xAAAAAAAA in ``PRF_DATA0``
+and profile 1 reads 0x55555555 after a core reset. A core reset does not
+change the RAM contents.
 
 8.2 BIST register map
 ---------------------

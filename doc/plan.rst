@@ -30,7 +30,7 @@ reset control and the test control are shared. NUM_BANKS is 8 unless section
 ======================
 
 The ports, the register map and the outcome of every conflict are given in
-doc/interface.rst. The edges follow the data flow:
+the Gizycko-PLCR interface specification. The edges follow the data flow:
 
 * descriptors enter on the west edge, together with ``slot_start``;
 * decisions leave on the east edge, where refunds and ``*_rfd_ready`` also sit;
@@ -341,7 +341,8 @@ interface specification.
 ===========
 
 Each direction has ten 32-bit counters that wrap and are cleared by a core
-reset. Their addresses are given in doc/interface.rst.
+reset. Their addresses are given in the interface specification, section
+7.5.
 
 .. table:: Counters
 
@@ -519,5 +520,5 @@ rest on the abstract SRAM timing and power models are estimates.
                                   150 ps of wire, a 3-level mux, setup, 30 ps
                                   uncertainty, 30 ps skew and 40 ps margin, about
                                   650 ps of 1,000 ps (estimate)
-   Macro area                     16 × 702 + 2 × 1,404 + 2 × 234 = 14,513 µm²
+   Macro area                     16 × 702.24 + 2 × 1,404.48 + 2 × 234.08 = 14,513 µm²
    =============================  ================================================
