@@ -78,7 +78,8 @@
       "+test=bist",
       "+test=bist_fault",
       "+test=errors",
-      "+test=cases"
+      "+test=cases",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/plan.rst",

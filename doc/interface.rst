@@ -389,11 +389,11 @@ The cases at the edges of each reset are these:
   flush and then completes normally.
 * An access raised in the first ``reg_clk`` cycle after a register-port reset
   ends waits for the flush and then completes normally.
-* A request that stays high in every cycle of a register-port reset, as seen
-  after its synchronizer, belongs to the access that the reset interrupted.
-  It completes at once with the aborted bit and is not forwarded. A request
-  that was low in some cycle of the reset is a new access, which waits for
-  the flush and then completes normally.
+* A request that stays high from before ``reg_rst_n`` falls until the reset
+  ends belongs to the access that the reset interrupted. It completes at once
+  with the aborted bit and is not forwarded. A request that was low in some
+  cycle while ``reg_rst_n`` was low, other than the first, is a new access,
+  which waits for the flush and then completes normally.
 * A register-port reset alone leaves an access pending in the core to finish
   there. Its completion is discarded, and the flush keeps it from answering
   the next access.

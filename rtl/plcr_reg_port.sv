@@ -50,6 +50,7 @@ module plcr_reg_port (
   logic        is_local;
   logic        stale_request;
   logic        reset_seen;
+  logic [1:0]  request_history;
   logic        local_status;
   logic        local_status_read;
   logic        local_load;
@@ -225,14 +226,17 @@ module plcr_reg_port (
     end
   end
 
-  // request held high in every cycle of the reset
+  // Request held high through the whole reset. The synchronized reset starts
+  // two or three edges after the pin falls, so the two cycles before it count
+  // too; a request that fell while the pin was low is a new access.
   always_ff @(posedge clk) begin
-    reset_seen <= rst;
+    reset_seen      <= rst;
+    request_history <= {request_history[0], reg_req};
   end
 
   always_ff @(posedge clk) begin
     if (rst & ~reset_seen) begin
-      stale_request <= reg_req;
+      stale_request <= reg_req & (&request_history);
     end else if (rst) begin
       stale_request <= stale_request & reg_req;
     end else if (~reg_req | reg_ack) begin

@@ -46,6 +46,41 @@ class plcr_op_record;
   plcr_meter_state prior[$];
 endclass
 
+// One statement of a model case file, split into words
+class plcr_case_line;
+  int     number;
+  string  words[$];
+  longint shift;
+  bit     done;
+  int     version;
+  bit     known;
+  longint when;
+  bit     known_to;
+  longint finish_at;
+endclass
+
+// One register access of a model case file
+class plcr_case_access;
+  string       name;
+  bit          write;
+  logic [11:0] address;
+  logic [31:0] data;
+  bit          hold;
+  bit          poll;
+  int          poll_bit;
+  bit          poll_value;
+  bit          status_wanted;
+  bit          finished;
+  bit          acked;
+  bit          status_read;
+  logic [31:0] result;
+  logic [31:0] status;
+  longint      req_time;
+  longint      req_cycle;
+  longint      ack_time;
+  int          tries;
+endclass
+
 module plcr_tb;
 
   // ================================================================
@@ -315,6 +350,7 @@ module plcr_tb;
   bit     reset_seen;
   longint reset_cycle;
   longint release_cycle;
+  longint rst_low_cycle;
   longint first_slot;
   longint last_slot;
   longint epoch;
@@ -396,6 +432,7 @@ module plcr_tb;
   int     traffic_refund_hot_percent[2];
   int     traffic_refund_len_min[2];
   int     traffic_refund_len_max[2];
+  int     traffic_refund_bucket[2];
   bit     refund_holding[2];
   bit     refund_single[2];
 
@@ -1039,7 +1076,10 @@ module plcr_tb;
         rfd_valid_drive[d]      = 1'b1;
         rfd_subscriber_drive[d] = pick_from(traffic_refund_pool[d], traffic_hot[d], traffic_refund_hot_percent[d]);
         rfd_length_drive[d]     = random_range(traffic_refund_len_min[d], traffic_refund_len_max[d]);
-        rfd_bucket_drive[d]     = random_range(0, 1);
+        if (traffic_refund_bucket[d] >= 0)
+          rfd_bucket_drive[d]   = 1'(traffic_refund_bucket[d]);
+        else
+          rfd_bucket_drive[d]   = random_range(0, 1);
         refund_holding[d]       = 1'b1;
       end else begin
         rfd_valid_drive[d]      = 1'b0;
@@ -1158,11 +1198,12 @@ module plcr_tb;
     settle_counts();
     if (n > cycle_limit) fail("watchdog: run exceeded its cycle budget");
 
-    // slot and reset state
+    // slot and reset state; a short pulse can end before the slot check notices it
+    if (rst_n !== 1'b1) rst_low_cycle = n;
     case (run_state)
       ST_RESET: begin
         if (rst_n === 1'b1) begin
-          release_cycle = n;
+          release_cycle = rst_low_cycle + 1;
           run_state     = bist_mode ? ST_BIST : ST_WAIT;
           outputs_valid = 1'b1;
         end
@@ -1264,12 +1305,29 @@ module plcr_tb;
   // ================================================================
   always @(posedge reg_clk) reg_req_at_edge = reg_req;
 
+  // +reg_trace: register-port pins at every rising reg_clk edge
+  bit reg_trace_on = 1'b0;
+  initial reg_trace_on = $test$plusargs("reg_trace");
+  always @(posedge reg_clk) begin
+    if (reg_trace_on)
+      $display("REG %0d rst_n %b reg_rst_n %b req %b we %b addr %03h ack %b rdata %08h", cycle, rst_n, reg_rst_n, reg_req,
+               reg_we, reg_addr, reg_ack, reg_rdata);
+  end
+
+  // The port may act for up to three edges after reg_rst_n falls, however
+  // short the pulse, so those edges are not checked.
+  int reg_fall_age = 1000;
+
   always @(negedge reg_clk) begin
     if (reg_rst_n !== 1'b1)
       reg_reset_low++;
     else
       reg_reset_low = 0;
-    if (reg_reset_low == 0 || reg_reset_low > 3) begin
+    if (reg_reset_low == 1)
+      reg_fall_age = 1;
+    else if (reg_fall_age < 1000)
+      reg_fall_age++;
+    if (reg_fall_age > 3) begin
       // assertion: reg_ack only after reg_req, and held until reg_req falls
       if (reg_ack === 1'b1 && !reg_ack_before && !reg_req_at_edge)
         fail("reg_ack rose without reg_req");
@@ -1277,12 +1335,37 @@ module plcr_tb;
         fail("reg_ack fell while reg_req was still high");
     end
     if (reg_reset_low > 3 && reg_ack === 1'b1) fail("reg_ack high during register-port reset");
-    reg_ack_before = (reg_ack === 1'b1);
+    reg_ack_before = (reg_ack === 1'b1) && reg_fall_age > 3;
   end
 
-  // assertion: mode pins move only under reset
+  // assertion: mode pins move only under reset. bist_mode needs rst_n sampled
+  // low by two clk edges, because the pin reaches the logic before the
+  // synchronized reset does, and it must not move as rst_n rises.
+  int     rst_low_edges = 0;
+  longint bist_mode_moved = -1;
+  bit     mode_violation_allowed = 1'b0;
+  int     mode_violations = 0;
+
+  always @(posedge clk) rst_low_edges <= (rst_n !== 1'b0) ? 0 : (rst_low_edges < 1000) ? rst_low_edges + 1 : 1000;
+
+  function automatic void mode_pin_violation(string reason);
+    if (mode_violation_allowed) begin
+      mode_violations++;
+      $display("mode pin assertion: %s (cycle %0d), flagged as expected", reason, cycle);
+    end else begin
+      fail(reason);
+    end
+  endfunction
+
   always @(bist_mode) begin
-    if (cycle > 0 && rst_n !== 1'b0) fail("bist_mode changed while rst_n was high");
+    if (cycle > 0) begin
+      bist_mode_moved = cycle;
+      if (rst_n !== 1'b0 || rst_low_edges < 2) mode_pin_violation("bist_mode changed before rst_n had been low at two clk edges");
+    end
+  end
+
+  always @(posedge rst_n) begin
+    if (cycle > 0 && bist_mode_moved == cycle) mode_pin_violation("bist_mode changed in the cycle in which rst_n rose");
   end
 
   always @(test_mode) begin
@@ -1305,6 +1388,13 @@ module plcr_tb;
   int          call_limit;
   logic [31:0] call_result;
   bit          call_aborted;
+  bit          call_hold = 1'b0;
+  longint      call_req_cycle;
+  longint      call_ack_cycle;
+  int          reg_phase = 0;
+
+  // core cycle, modulo 10, of the falling reg_clk edges that launch requests
+  always @(negedge reg_clk) reg_phase = int'(cycle % 10);
 
   initial begin : register_driver
     int waited;
@@ -1318,11 +1408,12 @@ module plcr_tb;
       reg_we        = call_write;
       reg_addr      = call_address;
       reg_wdata     = call_write ? call_data : 32'h0;
+      call_req_cycle = cycle;
       count_low     = count_settled;
       waited        = 0;
       forever begin
         @(negedge reg_clk);
-        if (reg_rst_n !== 1'b1) begin
+        if (reg_rst_n !== 1'b1 && !call_hold) begin
           reg_req      = 1'b0;
           call_aborted = 1'b1;
           break;
@@ -1335,6 +1426,7 @@ module plcr_tb;
       if (!call_aborted) begin
         call_result   = reg_rdata;
         reg_ack_cycle = cycle;
+        call_ack_cycle = cycle;
         reg_req       = 1'b0;
         waited        = 0;
         forever begin
@@ -1357,6 +1449,7 @@ module plcr_tb;
     call_data      = data;
     call_immediate = immediate;
     call_limit     = limit;
+    call_hold      = 1'b0;
     call_pending   = 1'b1;
     wait (!call_pending);
     read_data = call_result;
@@ -2707,6 +2800,1118 @@ module plcr_tb;
   endtask
 
   // ================================================================
+  // Run: model_cases
+  // ================================================================
+  // Replays the counterexample cases of the protocol models. Timed cases
+  // (register port, reset and link pins, in ns) run in an event loop on the
+  // core clock; pipeline cases (profile, meter, slot-numbered descriptors)
+  // run through the scoreboard. Where a statement cannot be replayed at the
+  // pins, or a case disagrees with the interface specification, the rule
+  // used is given where it is applied.
+  localparam int CASE_STALL = 90000;
+
+  longint case_symbol[string];
+  int     case_version;
+  longint case_origin;
+  string  case_label;
+  longint case_rst_falls[$];
+  longint case_rst_rises[$];
+  longint case_reg_rises[$];
+
+  function automatic void list_model_cases(ref string files[$]);
+    files.delete();
+    files.push_back("tests/cases/reg_reset_during_restamp.case");
+    files.push_back("tests/cases/port_status_in_core_reset.case");
+    files.push_back("tests/cases/short_core_reset_forward.case");
+    files.push_back("tests/cases/short_core_reset_after_ack.case");
+    files.push_back("tests/cases/reg_req_held_through_reset.case");
+    files.push_back("tests/cases/outputs_in_first_reset_cycle.case");
+    files.push_back("tests/cases/bist_mode_with_reset.case");
+    files.push_back("tests/cases/restamp_forward_distance_8.case");
+    files.push_back("tests/cases/meter_write_profile_forward.case");
+    files.push_back("tests/cases/meter_write_stamp_forward.case");
+    files.push_back("tests/cases/short_core_reset_in_flush.case");
+    files.push_back("tests/cases/reg_reset_stale_completion.case");
+  endfunction
+
+  // ------------------------------------------------------------------
+  // File reading and expressions
+  // ------------------------------------------------------------------
+  function automatic void split_words(string text, ref string words[$]);
+    string current;
+    byte   c;
+    words.delete();
+    current = "";
+    for (int i = 0; i < text.len(); i++) begin
+      c = text.getc(i);
+      if (c == "#") break;
+      if (c == " " || c == "\t" || c == "\n" || c == "\r") begin
+        if (current.len() > 0) words.push_back(current);
+        current = "";
+      end else begin
+        current = {current, $sformatf("%c", c)};
+      end
+    end
+    if (current.len() > 0) words.push_back(current);
+  endfunction
+
+  task automatic read_case_file(string path, ref plcr_case_line lines[$]);
+    int            file;
+    int            number;
+    string         text;
+    plcr_case_line entry;
+    lines.delete();
+    file = $fopen(path, "r");
+    if (file == 0) fail($sformatf("model_cases: cannot open %s", path));
+    number = 0;
+    while (!$feof(file)) begin
+      text = "";
+      if ($fgets(text, file) == 0) break;
+      number++;
+      entry        = new;
+      entry.number = number;
+      split_words(text, entry.words);
+      if (entry.words.size() > 0) lines.push_back(entry);
+    end
+    $fclose(file);
+    if (lines.size() == 0) fail($sformatf("model_cases: %s holds no statement", path));
+  endtask
+
+  // A factor is a number, a name, or a number before a name (4K). An unknown
+  // name takes the value given, and the result is then marked unresolved.
+  function automatic bit case_factor(string text, output longint value, input longint unknown);
+    int     digits;
+    longint number;
+    string  name;
+    value = 0;
+    if (text.len() == 0) return 0;
+    if (text.len() > 2 && text.getc(0) == "0" && (text.getc(1) == "x" || text.getc(1) == "X")) begin
+      value = longint'(text.substr(2, text.len() - 1).atohex()) & 64'hFFFF_FFFF;
+      return 1;
+    end
+    digits = 0;
+    while (digits < text.len() && text.getc(digits) >= "0" && text.getc(digits) <= "9") digits++;
+    number = (digits > 0) ? longint'(text.substr(0, digits - 1).atoi()) : 1;
+    if (digits == text.len()) begin
+      value = number;
+      return 1;
+    end
+    name = text.substr(digits, text.len() - 1);
+    if (case_symbol.exists(name)) begin
+      value = number * case_symbol[name];
+      return 1;
+    end
+    value = number * unknown;
+    return 0;
+  endfunction
+
+  function automatic bit case_eval(string text, output longint value, input longint unknown = 0);
+    longint total;
+    longint product;
+    longint factor;
+    int     start;
+    longint sign;
+    bit     known;
+    byte    c;
+    total   = 0;
+    product = 1;
+    sign    = 1;
+    start   = 0;
+    known   = 1'b1;
+    for (int i = 0; i <= text.len(); i++) begin
+      c = (i < text.len()) ? text.getc(i) : "+";
+      if (c == "*" || c == "+" || (c == "-" && i > 0)) begin
+        if (!case_factor((i > start) ? text.substr(start, i - 1) : "", factor, unknown)) known = 1'b0;
+        product = product * factor;
+        start   = i + 1;
+        if (c != "*") begin
+          total   = total + sign * product;
+          product = 1;
+          sign    = (c == "-") ? -1 : 1;
+        end
+      end
+    end
+    value = total;
+    return known;
+  endfunction
+
+  function automatic void case_bind(string name, longint value);
+    case_symbol[name] = value;
+    case_version++;
+  endfunction
+
+  // the time of a statement, or the window of an output expectation, once its names are known
+  function automatic void case_resolve(plcr_case_line line, int first, int last);
+    longint value;
+    if (line.version == case_version) return;
+    line.version = case_version;
+    if (!line.known && case_eval(line.words[first], value)) begin
+      line.known = 1'b1;
+      line.when  = value + line.shift;
+    end
+    if (last > 0 && !line.known_to && case_eval(line.words[last], value)) begin
+      line.known_to = 1'b1;
+      line.finish_at = value;
+    end
+  endfunction
+
+  function automatic longint case_number(plcr_case_line line, int index);
+    longint value;
+    if (index >= line.words.size() || !case_eval(line.words[index], value))
+      fail($sformatf("%s line %0d: cannot evaluate word %0d", case_label, line.number, index + 1));
+    return value;
+  endfunction
+
+  function automatic string case_text(plcr_case_line line);
+    string text;
+    text = "";
+    foreach (line.words[i]) text = (i == 0) ? line.words[i] : {text, " ", line.words[i]};
+    return text;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Pins of the timed cases
+  // ------------------------------------------------------------------
+  function automatic void case_pin(plcr_case_line line, longint t);
+    bit value;
+    value = line.words[4] == "1";
+    if (line.words[4] != "0" && line.words[4] != "1")
+      fail($sformatf("%s line %0d: pin value must be 0 or 1", case_label, line.number));
+    case (line.words[3])
+      "rst_n": begin
+        if (rst_n === 1'b1 && !value) case_rst_falls.push_back(t);
+        if (rst_n !== 1'b1 && value) case_rst_rises.push_back(t);
+        if (!value) staged_valid = 1'b0;
+        rst_n = value;
+      end
+      "reg_rst_n": begin
+        if (reg_rst_n !== 1'b1 && value) case_reg_rises.push_back(t);
+        reg_rst_n = value;
+      end
+      "bist_mode": bist_mode = value;
+      default: fail($sformatf("%s line %0d: the bench does not drive pin %s", case_label, line.number, line.words[3]));
+    endcase
+  endfunction
+
+  function automatic logic case_output(plcr_case_line line);
+    case (line.words[1])
+      "slot_start":   return slot_start;
+      "us_rfd_ready": return us_rfd_ready;
+      "ds_rfd_ready": return ds_rfd_ready;
+      "us_dec_valid": return us_dec_valid;
+      "ds_dec_valid": return ds_dec_valid;
+      "reg_ack":      return reg_ack;
+      "bist_done":    return bist_done;
+      "bist_fail":    return bist_fail;
+      default: fail($sformatf("%s line %0d: unknown output %s", case_label, line.number, line.words[1]));
+    endcase
+    return 1'b0;
+  endfunction
+
+  // Registered outputs may still show their last value in the first cycle of
+  // the synchronized core reset, two cycles after the pin falls (interface
+  // specification, section 3.2), so that cycle is not held to 0. The windows
+  // of outputs_in_first_reset_cycle.case and bist_mode_with_reset.case start
+  // in that cycle.
+  int case_exempt_used;
+
+  function automatic bit case_exempt(plcr_case_line line, longint t);
+    if (line.words[2] != "0") return 0;
+    if (line.words[1] != "slot_start" && line.words[1] != "us_rfd_ready" && line.words[1] != "ds_rfd_ready" &&
+        line.words[1] != "us_dec_valid" && line.words[1] != "ds_dec_valid") return 0;
+    foreach (case_rst_falls[i]) begin
+      if (t == case_rst_falls[i] + 2) begin
+        if (case_output(line) !== 1'b0) case_exempt_used++;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void case_stream(plcr_case_line line);
+    int d;
+    if (line.words.size() != 9 || line.words[7] != "every")
+      fail($sformatf("%s line %0d: stream needs DIR SUB LENGTH FIELD every slot|cycle", case_label, line.number));
+    d = parse_dir(line.words[3], case_label);
+    if (line.words[2] == "desc") begin
+      if (line.words[8] != "slot" || case_number(line, 6) != 0)
+        fail($sformatf("%s line %0d: the bench streams green descriptors once per slot", case_label, line.number));
+      traffic_pool[d]         = '{int'(case_number(line, 4))};
+      traffic_hot[d].delete();
+      traffic_len_min[d]      = int'(case_number(line, 5));
+      traffic_len_max[d]      = traffic_len_min[d];
+      traffic_color_mode[d]   = 0;
+      traffic_gap_period[d]   = 0;
+      traffic_until[d]        = 64'h7FFF_FFFF_FFFF;
+      traffic_desc_percent[d] = 100;
+      traffic_desc_on[d]      = 1'b1;
+    end else begin
+      if (line.words[8] != "cycle")
+        fail($sformatf("%s line %0d: the bench offers refunds in every cycle", case_label, line.number));
+      traffic_refund_pool[d]        = '{int'(case_number(line, 4))};
+      traffic_refund_hot_percent[d] = 0;
+      traffic_refund_len_min[d]     = int'(case_number(line, 5));
+      traffic_refund_len_max[d]     = traffic_refund_len_min[d];
+      traffic_refund_bucket[d]      = int'(case_number(line, 6));
+      traffic_until[d]              = 64'h7FFF_FFFF_FFFF;
+      traffic_refund_percent[d]     = 100;
+      traffic_refund_on[d]          = 1'b1;
+    end
+  endfunction
+
+  function automatic plcr_case_access case_find(ref plcr_case_access accesses[$], input string name);
+    foreach (accesses[i]) if (accesses[i].name == name) return accesses[i];
+    return null;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Outcomes of one access
+  // ------------------------------------------------------------------
+  // An access can end aborted only through a core reset around it (the port
+  // still sees the core in reset for up to three reg_clk cycles after the
+  // pin rises) or by holding its request through a register-port reset
+  // (interface specification, sections 6.3 and 6.4).
+  function automatic bit case_abort_cause(plcr_case_access access);
+    bit     low;
+    longint from_time;
+    from_time = access.req_time - 40;
+    low = 1'b1;
+    foreach (case_rst_rises[i]) if (case_rst_rises[i] <= from_time) low = 1'b0;
+    foreach (case_rst_falls[i]) begin
+      if (case_rst_falls[i] <= from_time) begin
+        low = 1'b1;
+        foreach (case_rst_rises[j]) if (case_rst_rises[j] > case_rst_falls[i] && case_rst_rises[j] <= from_time) low = 1'b0;
+      end
+      if (case_rst_falls[i] > from_time && case_rst_falls[i] <= access.ack_time) low = 1'b1;
+    end
+    if (low) return 1;
+    if (access.hold) foreach (case_reg_rises[i]) if (case_reg_rises[i] <= access.ack_time) return 1;
+    return 0;
+  endfunction
+
+  // one alternative: "aborted V", "data V" or "data bitI V"
+  function automatic bit case_outcome(plcr_case_access access, string words[$], int first, int last,
+                                      plcr_case_line line);
+    longint value;
+    int     index;
+    if (last - first == 1 && words[first] == "aborted") begin
+      if (!case_eval(words[last], value)) fail($sformatf("%s line %0d: bad value", case_label, line.number));
+      return access.acked && access.status_read && access.status[1] == value[0] && (!value[0] || case_abort_cause(access));
+    end
+    if (last - first == 1 && words[first] == "data") begin
+      if (!case_eval(words[last], value)) fail($sformatf("%s line %0d: bad value", case_label, line.number));
+      return access.acked && access.result == value[31:0];
+    end
+    if (last - first == 2 && words[first] == "data" && words[first + 1].substr(0, 2) == "bit") begin
+      index = words[first + 1].substr(3, words[first + 1].len() - 1).atoi();
+      if (!case_eval(words[last], value)) fail($sformatf("%s line %0d: bad value", case_label, line.number));
+      return access.acked && access.result[index] == value[0];
+    end
+    fail($sformatf("%s line %0d: unknown outcome", case_label, line.number));
+    return 0;
+  endfunction
+
+  // A read that reaches the core after a core reset too short for the port to
+  // see is executed there, and returns the value of its register after the
+  // reset (interface specification, sections 6.4, 7.1 and 7.2): CORE_STATUS
+  // shows the restamp pass, the staging and BIST registers read 0. The
+  // "either" expectations of short_core_reset_forward.case and
+  // short_core_reset_after_ack.case list only the other two outcomes.
+  function automatic bit case_reset_outcome(plcr_case_access access);
+    bit near;
+    near = 1'b0;
+    foreach (case_rst_falls[i]) if (case_rst_falls[i] >= access.req_time - 20 && case_rst_falls[i] <= access.ack_time) near = 1'b1;
+    if (!near || access.write || !access.acked || !access.status_read || access.status[1]) return 0;
+    case (access.address)
+      ADDR_CORE_STATUS: return access.result == ((32'(NUM_BANKS) << 8) | 32'h1);
+      ADDR_BIST_STATUS, ADDR_BIST_FAIL, 12'h010, 12'h011, 12'h012, 12'h013, ADDR_MTR_DATA0, ADDR_MTR_DATA1, ADDR_MTR_DATA2:
+        return access.result == 32'h0;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic void case_check_access(plcr_case_line line, ref plcr_case_access accesses[$]);
+    plcr_case_access access;
+    longint          reference;
+    longint          limit;
+    int              split;
+    bit              good;
+    access = case_find(accesses, line.words[1]);
+    if (access == null || !access.finished)
+      fail($sformatf("%s line %0d: access %s never ran", case_label, line.number, line.words[1]));
+    good = 1'b1;
+    case (line.words[2])
+      "ack": begin
+        if (line.words.size() < 6 || line.words[3] != "within" || line.words[5] != "reg_clk")
+          fail($sformatf("%s line %0d: expected 'ack within N reg_clk'", case_label, line.number));
+        limit     = 10 * case_number(line, 4);
+        reference = access.req_time;
+        if (line.words.size() > 6) begin
+          if (line.words.size() != 9 || line.words[7] != "reg_rst_n" || line.words[8] != "rises")
+            fail($sformatf("%s line %0d: only 'after reg_rst_n rises' is known", case_label, line.number));
+          reference = -1;
+          foreach (case_reg_rises[i]) if (case_reg_rises[i] <= access.ack_time) reference = case_reg_rises[i];
+        end
+        good = access.acked && reference >= 0 && access.ack_time - reference <= limit;
+      end
+      "data":       good = case_outcome(access, line.words, 2, line.words.size() - 1, line);
+      "aborted":    good = case_outcome(access, line.words, 2, line.words.size() - 1, line);
+      "none":       good = !access.acked;
+      "not-before": good = access.acked && access.ack_time >= case_number(line, 3);
+      "either": begin
+        split = -1;
+        foreach (line.words[i]) if (line.words[i] == "or") split = i;
+        if (split < 0) fail($sformatf("%s line %0d: 'either' without 'or'", case_label, line.number));
+        // beside "aborted 1", the other outcome is a normal completion
+        good = case_outcome(access, line.words, 3, split - 1, line) ||
+               case_outcome(access, line.words, split + 1, line.words.size() - 1, line) || case_reset_outcome(access);
+        if (line.words[3] == "aborted" && line.words[4] == "1" && !case_outcome(access, line.words, 3, split - 1, line))
+          good = good && access.status_read && !access.status[1];
+      end
+      default: fail($sformatf("%s line %0d: unknown expectation '%s'", case_label, line.number, line.words[2]));
+    endcase
+    if (!good)
+      fail($sformatf("%s line %0d '%s' failed: %s %s, data 0x%08h, PORT_STATUS 0x%08h, req at %0d, ack at %0d ns",
+                     case_label, line.number, case_text(line), access.name, access.acked ? "acknowledged" : "not acknowledged",
+                     access.result, access.status, access.req_time, access.ack_time));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // One replay of a timed case
+  // ------------------------------------------------------------------
+  // Case time T is the falling clk edge of cycle origin + T, so a pin set then
+  // is sampled first by the edge that ends that cycle. The origin is a cycle
+  // whose falling reg_clk edge launches requests, so the ns multiples of 10
+  // of the case are register-clock edges.
+  task automatic case_replay(plcr_case_line lines[$], string variable, longint value, bit illegal, bit verbose);
+    plcr_case_line   timed[$];
+    plcr_case_line   expects[$];
+    plcr_case_access accesses[$];
+    plcr_case_access waiting[$];
+    plcr_case_access access;
+    plcr_case_access current;
+    plcr_case_line   fall;
+    bit              status_phase;
+    bit              progress;
+    bit              settled;
+    longint          predicted;
+    longint          t;
+    longint          first;
+    longint          last;
+    longint          diff_low;
+    longint          diff_high;
+    longint          minimum;
+    longint          end_time;
+    int              checked[$];
+    string           summary;
+
+    case_symbol.delete();
+    case_symbol["NUM_BANKS"] = NUM_BANKS;
+    case_symbol["LAST_A"]    = SUBSCRIBERS - 2;
+    case_symbol["LAST_B"]    = SUBSCRIBERS - 1;
+    if (variable != "") case_symbol[variable] = value;
+    case_version++;
+    case_rst_falls.delete();
+    case_rst_rises.delete();
+    case_reg_rises.delete();
+
+    // statements, accesses and expectations of this part
+    foreach (lines[i]) begin
+      lines[i].done     = 1'b0;
+      lines[i].shift    = 0;
+      lines[i].version  = -1;
+      lines[i].known    = 1'b0;
+      lines[i].known_to = 1'b0;
+      if (lines[i].words[0] == "at" || lines[i].words[0] == "poll") begin
+        if (lines[i].words.size() < 4) fail($sformatf("%s line %0d: statement too short", case_label, lines[i].number));
+        timed.push_back(lines[i]);
+      end
+      if (lines[i].words[0] == "expect") begin
+        if (lines[i].words.size() < 3) fail($sformatf("%s line %0d: expectation too short", case_label, lines[i].number));
+        expects.push_back(lines[i]);
+        checked.push_back(0);
+      end
+    end
+    foreach (timed[i]) begin
+      if (timed[i].words[0] == "poll" || timed[i].words[2] == "access") begin
+        access = new;
+        if (timed[i].words[0] == "poll") begin
+          if (timed[i].words.size() != 7 || timed[i].words[2] != "read" || timed[i].words[4] != "until")
+            fail($sformatf("%s line %0d: expected 'poll T read ADDR until bitI V'", case_label, timed[i].number));
+          access.name       = "poll";
+          access.address    = 12'(case_number(timed[i], 3));
+          access.poll       = 1'b1;
+          access.poll_bit   = timed[i].words[5].substr(3, timed[i].words[5].len() - 1).atoi();
+          access.poll_value = case_number(timed[i], 6) != 0;
+        end else begin
+          access.name    = timed[i].words[3];
+          access.write   = timed[i].words[4] == "write";
+          access.address = 12'(case_number(timed[i], 5));
+          if (access.write) begin
+            access.data = 32'(case_number(timed[i], 6));
+            access.hold = timed[i].words.size() > 7 && timed[i].words[7] == "hold";
+          end else if (timed[i].words[4] != "read") begin
+            fail($sformatf("%s line %0d: access must read or write", case_label, timed[i].number));
+          end
+        end
+        if (case_find(accesses, access.name) != null)
+          fail($sformatf("%s line %0d: access %s named twice", case_label, timed[i].number, access.name));
+        foreach (expects[j]) begin
+          if (expects[j].words[1] == access.name)
+            foreach (expects[j].words[w]) if (expects[j].words[w] == "aborted") access.status_wanted = 1'b1;
+        end
+        accesses.push_back(access);
+      end
+    end
+
+    // A reset pulse shorter than two cycles of its clock breaks the interface
+    // specification (section 3.2), as in reg_reset_stale_completion.case and
+    // outputs_in_first_reset_cycle.case. It is stretched to two cycles, and
+    // every statement timed with its release moves with it.
+    foreach (timed[i]) begin
+      if (timed[i].words[0] == "at" && timed[i].words[2] == "pin" && timed[i].words[4] == "1" &&
+          (timed[i].words[3] == "rst_n" || timed[i].words[3] == "reg_rst_n")) begin
+        fall = null;
+        for (int j = 0; j < i; j++)
+          if (timed[j].words[2] == "pin" && timed[j].words[3] == timed[i].words[3] && timed[j].words[4] == "0") fall = timed[j];
+        if (fall != null) begin
+          void'(case_eval(timed[i].words[1], last, 0));
+          void'(case_eval(fall.words[1], first, 0));
+          diff_low = last - first;
+          void'(case_eval(timed[i].words[1], last, 1000003));
+          void'(case_eval(fall.words[1], first, 1000003));
+          diff_high = last - first;
+          minimum   = (timed[i].words[3] == "rst_n") ? 2 : 20;
+          if (diff_low == diff_high && diff_low < minimum && timed[i].shift == 0) begin
+            if (verbose)
+              $display("model_cases: %s line %0d: %s pulse of %0d ns stretched to %0d ns, the shortest legal pulse",
+                       case_label, timed[i].number, timed[i].words[3], diff_low, minimum);
+            foreach (timed[j]) if (timed[j].words[1] == timed[i].words[1]) timed[j].shift = minimum - diff_low;
+          end
+        end
+      end
+    end
+
+    // return every pin to its power-up level, legally
+    stop_traffic();
+    while (call_pending) @(negedge clk);
+    @(negedge clk);
+    for (int d = 0; d < 2; d++) begin
+      refund_holding[d]        = 1'b0;
+      traffic_refund_bucket[d] = -1;
+    end
+    rst_n        = 1'b0;
+    reg_rst_n    = 1'b0;
+    staged_valid = 1'b0;
+    wait_cycles(4);
+    bist_mode    = 1'b0;
+    wait_cycles(4);
+    while ((cycle % 10) != reg_phase) @(negedge clk);
+
+    // an illegal part is counted by the mode pin assertion, not failed
+    mode_violation_allowed = illegal;
+    mode_violations        = 0;
+    case_exempt_used       = 0;
+    case_origin            = cycle;
+    current                = null;
+    status_phase           = 1'b0;
+    end_time               = -1;
+
+    forever begin
+      t = cycle - case_origin;
+      if (t > CASE_STALL) begin
+        foreach (timed[i]) if (!timed[i].done) fail($sformatf("%s stalled at line %0d '%s'", case_label, timed[i].number, case_text(timed[i])));
+        fail($sformatf("%s stalled with a register access pending", case_label));
+      end
+
+      // cycles named by slot_start
+      if (slot_start === 1'b1 && case_rst_rises.size() > 0) begin
+        if (!case_symbol.exists("first_slot"))
+          case_bind("first_slot", t);
+        else if (!case_symbol.exists("restamp_end") && case_rst_rises[$] > case_symbol["first_slot"])
+          case_bind("restamp_end", t);
+      end
+
+      do begin
+        progress = 1'b0;
+        foreach (timed[i]) begin
+          if (!timed[i].done) case_resolve(timed[i], 1, 0);
+          if (!timed[i].done && timed[i].known && timed[i].when <= t) begin
+            timed[i].done = 1'b1;
+            progress      = 1'b1;
+            if (timed[i].words[0] == "poll") begin
+              waiting.push_back(case_find(accesses, "poll"));
+            end else begin
+              case (timed[i].words[2])
+                "pin":            case_pin(timed[i], t);
+                "access":         waiting.push_back(case_find(accesses, timed[i].words[3]));
+                "desc", "refund": case_stream(timed[i]);
+                default: fail($sformatf("%s line %0d: unknown statement '%s'", case_label, timed[i].number, timed[i].words[2]));
+              endcase
+            end
+          end
+        end
+
+        // requester: one access at a time, then PORT_STATUS where an expectation asks for it
+        if (current != null && !call_pending) begin
+          progress = 1'b1;
+          if (!status_phase) begin
+            if (call_req_cycle != current.req_cycle)
+              fail($sformatf("bench: %s request raised in cycle %0d, expected %0d", current.name, call_req_cycle, current.req_cycle));
+            current.acked  = !call_aborted;
+            current.result = call_result;
+            if (current.acked) current.ack_time = call_ack_cycle - case_origin;
+            if (current.poll && (!current.acked || current.result[current.poll_bit] != current.poll_value)) begin
+              current.tries++;
+              if (current.tries > 2000) fail($sformatf("%s: poll never read the value", case_label));
+              waiting.push_front(current);
+              current = null;
+            end else if (current.status_wanted && current.acked) begin
+              call_write     = 1'b0;
+              call_address   = ADDR_PORT_STATUS;
+              call_data      = 32'h0;
+              call_immediate = 1'b0;
+              call_limit     = 3000;
+              call_hold      = 1'b0;
+              call_pending   = 1'b1;
+              status_phase   = 1'b1;
+            end else begin
+              current.finished = 1'b1;
+              case_bind({current.name, ".done"}, t);
+              current = null;
+            end
+          end else begin
+            current.status_read = !call_aborted;
+            current.status      = call_result;
+            current.finished    = 1'b1;
+            case_bind({current.name, ".done"}, t);
+            current      = null;
+            status_phase = 1'b0;
+          end
+        end
+        if (current == null && waiting.size() > 0) begin
+          progress       = 1'b1;
+          current        = waiting.pop_front();
+          call_write     = current.write;
+          call_address   = current.address;
+          call_data      = current.data;
+          call_immediate = 1'b0;
+          call_limit     = 3000;
+          call_hold      = current.hold;
+          call_pending   = 1'b1;
+          predicted      = cycle;
+          while ((predicted % 10) != reg_phase) predicted++;
+          current.req_cycle = predicted;
+          current.req_time  = predicted - case_origin;
+          if (!case_symbol.exists({current.name, ".req"})) case_bind({current.name, ".req"}, current.req_time);
+        end
+      end while (progress);
+
+      // output windows
+      settled = (current == null && waiting.size() == 0);
+      foreach (timed[i]) if (!timed[i].done) settled = 1'b0;
+      foreach (expects[i]) begin
+        if (expects[i].words.size() == 7 && expects[i].words[3] == "from") begin
+          if (expects[i].words[5] != "to") fail($sformatf("%s line %0d: expected 'from T1 to T2'", case_label, expects[i].number));
+          case_resolve(expects[i], 4, 6);
+          if (expects[i].known && t >= expects[i].when && !(expects[i].known_to && t >= expects[i].finish_at) &&
+              !case_exempt(expects[i], t)) begin
+            checked[i]++;
+            if (case_output(expects[i]) !== (expects[i].words[2] == "1"))
+              fail($sformatf("%s line %0d '%s': %s is %b at %0d ns", case_label, expects[i].number, case_text(expects[i]),
+                             expects[i].words[1], case_output(expects[i]), t));
+          end
+          if (expects[i].words[6] != "end" && !(expects[i].known_to && t >= expects[i].finish_at)) settled = 1'b0;
+        end
+      end
+      if (settled && end_time < 0) end_time = t + 100;
+      if (end_time >= 0 && t >= end_time) break;
+      @(negedge clk);
+    end
+    case_bind("end", t);
+    stop_traffic();
+    mode_violation_allowed = 1'b0;
+
+    // expectations
+    foreach (expects[i]) begin
+      if (expects[i].words.size() == 7 && expects[i].words[3] == "from") begin
+        if (checked[i] == 0) fail($sformatf("%s line %0d: output window never checked", case_label, expects[i].number));
+      end else begin
+        case_check_access(expects[i], accesses);
+      end
+    end
+    if (illegal) begin
+      if (mode_violations == 0) fail($sformatf("%s: the mode pin assertion did not flag the illegal stimulus", case_label));
+      $display("model_cases: %s: illegal stimulus flagged %0d time(s) by the mode pin assertion", case_label, mode_violations);
+    end
+
+    if (failed) return;
+    summary = (case_exempt_used > 0) ? $sformatf(" %0d output(s) high in the first cycle of the synchronized reset,", case_exempt_used) : "";
+    foreach (accesses[i]) begin
+      summary = {summary, $sformatf(" %s:", accesses[i].name)};
+      if (!accesses[i].acked)
+        summary = {summary, "cut"};
+      else
+        summary = {summary, $sformatf("%0h@%0d", accesses[i].result, (accesses[i].ack_time - accesses[i].req_time) / 10)};
+      if (accesses[i].status_read) summary = {summary, $sformatf("/st%0h", accesses[i].status[2:0])};
+    end
+    $display("model_cases: %s passed,%s", case_label, summary);
+  endtask
+
+  task automatic run_timed_case(string path, plcr_case_line lines[$]);
+    plcr_case_line parts[2][$];
+    string         variable;
+    longint        values[$];
+    longint        value;
+    bit            illegal;
+    int            part;
+    part     = 0;
+    illegal  = 1'b0;
+    variable = "";
+    foreach (lines[i]) begin
+      case (lines[i].words[0])
+        "case", "run": ;
+        "clock": begin
+          if (lines[i].words.size() != 3) fail($sformatf("%s line %0d: clock needs NAME PERIOD", path, lines[i].number));
+          if ((lines[i].words[1] == "clk" && lines[i].words[2].atoreal() != period_ns) ||
+              (lines[i].words[1] == "reg_clk" && lines[i].words[2].atoreal() != 10.0))
+            fail($sformatf("%s line %0d: the bench runs clk at %0.1f ns and reg_clk at 10 ns", path, lines[i].number, period_ns));
+        end
+        "illegal": illegal = 1'b1;
+        "legal": begin
+          if (!illegal || part != 0) fail($sformatf("%s line %0d: 'legal' must follow an 'illegal' part", path, lines[i].number));
+          part = 1;
+        end
+        "sweep": begin
+          if (lines[i].words.size() < 3 || variable != "") fail($sformatf("%s line %0d: one sweep with values", path, lines[i].number));
+          variable = lines[i].words[1];
+          for (int j = 2; j < lines[i].words.size(); j++) begin
+            case_label = path;
+            if (!case_eval(lines[i].words[j], value)) fail($sformatf("%s line %0d: bad sweep value", path, lines[i].number));
+            values.push_back(value);
+          end
+        end
+        "at", "poll", "expect": parts[part].push_back(lines[i]);
+        default: fail($sformatf("%s line %0d: unknown statement '%s'", path, lines[i].number, lines[i].words[0]));
+      endcase
+    end
+    if (values.size() == 0) values.push_back(0);
+    for (int p = 0; p <= part; p++) begin
+      foreach (values[v]) begin
+        case_label = (variable == "") ? path : $sformatf("%s %s=%0d", path, variable, values[v]);
+        if (part == 1) case_label = {case_label, (p == 0) ? " (illegal part)" : " (legal part)"};
+        case_replay(parts[p], variable, values[v], illegal && p == 0, v == 0);
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Pipeline cases
+  // ------------------------------------------------------------------
+  // A register meter write takes the first free operation after the core
+  // has the command, which no pin selects. "regop K A" of
+  // meter_write_profile_forward.case and meter_write_stamp_forward.case is
+  // therefore replayed by keeping every A and B operation busy with traffic
+  // to another subscriber from well before the command until well after its
+  // acknowledge, except operation A of slot K. Slots count from the first
+  // slot_start of the schedule, so their ticks are known.
+  function automatic bit pipeline_ticks_ok(plcr_case_line quiet[$], plcr_case_line boundary[$], longint base);
+    longint a;
+    longint b;
+    foreach (quiet[i]) begin
+      a = case_number(quiet[i], 2);
+      b = case_number(quiet[i], 3);
+      if (tick_at(base + a) != tick_at(base + b)) return 0;
+    end
+    foreach (boundary[i]) begin
+      a = case_number(boundary[i], 2);
+      // The tick advances only at phase-0 cycles, so a boundary elsewhere moves to
+      // the next one: 4K+7 of meter_write_stamp_forward.case becomes 4K+8, still
+      // between the cycles 6 of the write and of the refund.
+      if (a % 4 != 0) a = a + 4 - (a % 4);
+      if (tick_at(base + a) != tick_at(base + a - 1) + 1) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic run_pipeline_case(string path, plcr_case_line lines[$]);
+    plcr_case_line   profiles[$];
+    plcr_case_line   meters_in[$];
+    plcr_case_line   descs[$];
+    plcr_case_line   decisions[$];
+    plcr_case_line   quiet[$];
+    plcr_case_line   boundary[$];
+    plcr_case_line   regop;
+    plcr_case_line   admit;
+    plcr_case_line   meter_expect;
+    plcr_case_line   reset_line;
+    longint          origin;
+    longint          base;
+    longint          rise;
+    longint          slot;
+    longint          last;
+    longint          k_slot;
+    longint          k_first;
+    longint          k_last;
+    longint          value;
+    longint          committed;
+    longint          excess;
+    int              profile;
+    int              d;
+    int              s;
+    int              filler;
+    int              filler_profile;
+    int              written;
+    int              handle;
+    int              found;
+    int              observed[$];
+    logic [63:0]     word;
+    logic [15:0]     handles[2][$];
+    int              colors[2][$];
+    string           text;
+
+    case_label = path;
+    case_symbol.delete();
+    case_symbol["NUM_BANKS"] = NUM_BANKS;
+    case_symbol["LAST_A"]    = SUBSCRIBERS - 2;
+    case_symbol["LAST_B"]    = SUBSCRIBERS - 1;
+    regop        = null;
+    admit        = null;
+    meter_expect = null;
+    reset_line   = null;
+    foreach (lines[i]) begin
+      case (lines[i].words[0])
+        "case", "run": ;
+        "clock": begin
+          if (lines[i].words.size() != 3 || (lines[i].words[1] == "clk" && lines[i].words[2].atoreal() != period_ns))
+            fail($sformatf("%s line %0d: the bench runs clk at %0.1f ns", path, lines[i].number, period_ns));
+        end
+        "profile": begin
+          if (lines[i].words.size() != 10) fail($sformatf("%s line %0d: profile needs 9 fields", path, lines[i].number));
+          profiles.push_back(lines[i]);
+        end
+        "meter": begin
+          if (lines[i].words.size() != 6) fail($sformatf("%s line %0d: meter needs 5 fields", path, lines[i].number));
+          meters_in.push_back(lines[i]);
+        end
+        "desc": begin
+          if (lines[i].words.size() != 7) fail($sformatf("%s line %0d: desc needs 6 fields", path, lines[i].number));
+          descs.push_back(lines[i]);
+        end
+        "expect": begin
+          if (lines[i].words.size() == 7 && lines[i].words[1] == "meter") meter_expect = lines[i];
+          else if (lines[i].words.size() == 4) decisions.push_back(lines[i]);
+          else fail($sformatf("%s line %0d: unknown expectation", path, lines[i].number));
+        end
+        "reset": begin
+          if (lines[i].words.size() != 3 || lines[i].words[1] != "core") fail($sformatf("%s line %0d: expected 'reset core T'", path, lines[i].number));
+          reset_line = lines[i];
+        end
+        "regop": begin
+          if (lines[i].words.size() != 9 && lines[i].words.size() != 11) fail($sformatf("%s line %0d: regop needs 8 or 10 fields", path, lines[i].number));
+          if (lines[i].words[1] != "K" || lines[i].words[2] != "A" || lines[i].words[3] != "write" || regop != null)
+            fail($sformatf("%s line %0d: the bench replays one 'regop K A write'", path, lines[i].number));
+          regop = lines[i];
+        end
+        "admit": begin
+          if (lines[i].words.size() != 8 || lines[i].words[1] != "K" || lines[i].words[2] != "B" || lines[i].words[3] != "refund")
+            fail($sformatf("%s line %0d: the bench replays 'admit K B refund'", path, lines[i].number));
+          admit = lines[i];
+        end
+        "quiet", "boundary": begin
+          if (lines[i].words[1] != "tick" || lines[i].words.size() != ((lines[i].words[0] == "quiet") ? 4 : 3))
+            fail($sformatf("%s line %0d: expected a tick statement", path, lines[i].number));
+          if (lines[i].words[0] == "quiet") quiet.push_back(lines[i]);
+          else boundary.push_back(lines[i]);
+        end
+        default: fail($sformatf("%s line %0d: unknown statement '%s'", path, lines[i].number, lines[i].words[0]));
+      endcase
+    end
+    if ((admit != null || quiet.size() > 0 || boundary.size() > 0 || meter_expect != null) && regop == null)
+      fail($sformatf("%s: slot K is only placed by a regop statement", path));
+    if (regop != null && (reset_line != null || descs.size() > 0))
+      fail($sformatf("%s: regop is not replayed together with descriptors or a core reset", path));
+
+    // fresh start, every pin legal
+    stop_traffic();
+    @(negedge clk);
+    rst_n        = 1'b0;
+    reg_rst_n    = 1'b0;
+    staged_valid = 1'b0;
+    wait_cycles(4);
+    bist_mode    = 1'b0;
+    wait_cycles(12);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_running();
+    origin = cycle;
+
+    foreach (profiles[i])
+      write_profile(parse_dir(profiles[i].words[1], path), int'(case_number(profiles[i], 2)),
+                    make_profile(case_number(profiles[i], 3), case_number(profiles[i], 4), int'(case_number(profiles[i], 5)),
+                                 case_number(profiles[i], 6), case_number(profiles[i], 7), case_number(profiles[i], 8) != 0,
+                                 case_number(profiles[i], 9) != 0));
+    foreach (meters_in[i]) begin
+      d = parse_dir(meters_in[i].words[1], path);
+      s = int'(case_number(meters_in[i], 2));
+      reserved[d][s] = 1'b1;
+      write_meter(d, s, case_number(meters_in[i], 3), case_number(meters_in[i], 4), int'(case_number(meters_in[i], 5)));
+    end
+    for (int dd = 0; dd < 2; dd++) begin
+      handles[dd].delete();
+      colors[dd].delete();
+      case_handles[dd].delete();
+      case_colors[dd].delete();
+    end
+
+    // Core reset alone; slots then count from its first slot_start. Sweep
+    // steps fill every meter to its caps long before the reset (datasheet,
+    // section 6.1), and the restamp keeps the tokens, so as written in
+    // restamp_forward_distance_8.case every descriptor would pass, green,
+    // whatever word it used. Each case meter therefore
+    // loses its committed tokens to a descriptor of its committed burst, in
+    // the slots just after a tick boundary and 16 cycles before the reset, so
+    // that no credit comes between: the restamped word then holds no
+    // committed tokens, while the word from before the reset refills to the
+    // caps from its old timestamp.
+    if (reset_line != null) begin
+      if (cycle + 16 > origin + case_number(reset_line, 2)) fail($sformatf("%s: the setup ran past the core reset time", path));
+      base  = first_slot + ((origin + case_number(reset_line, 2) - first_slot + TICK_CYCLES - 1) / TICK_CYCLES) * TICK_CYCLES;
+      found = 0;
+      for (int dd = 0; dd < 2; dd++) begin
+        written = 0;
+        foreach (meters_in[i]) begin
+          d = parse_dir(meters_in[i].words[1], path);
+          if (d == dd) begin
+            s = int'(case_number(meters_in[i], 2));
+            inject_descriptor(d, base + 4 * written, s, int'(profile_word[d][int'(case_number(meters_in[i], 5))][69:52]), 0,
+                              16'hE000 + found);
+            written++;
+            found++;
+          end
+        end
+        if (4 * written + 16 > TICK_CYCLES - 8) fail($sformatf("%s: too many meters to empty inside one tick", path));
+        if (4 * written + 16 > last || dd == 0) last = 4 * written + 16;
+      end
+      wait_until(base + last);
+      $display("model_cases: %s: core reset %0d ticks after the meters were written, committed buckets emptied first", path,
+               (cycle - reg_ack_cycle) / TICK_CYCLES);
+      rst_n        = 1'b0;
+      staged_valid = 1'b0;
+      wait_cycles(10);
+      rst_n = 1'b1;
+      rise  = cycle;
+      base  = rise + 2 + RESTAMP_CYCLES;
+      case_record = 1'b1;
+      last = base;
+      foreach (descs[i]) begin
+        slot = base + 4 * case_number(descs[i], 1);
+        inject_descriptor(parse_dir(descs[i].words[2], path), slot, int'(case_number(descs[i], 3)), int'(case_number(descs[i], 4)),
+                          int'(case_number(descs[i], 5)), int'(case_number(descs[i], 6)));
+        if (slot > last) last = slot;
+      end
+      wait_running();
+      if (first_slot != base) fail($sformatf("%s: first slot_start %0d cycles after rst_n rose, expected %0d", path,
+                                             first_slot - rise, base - rise));
+      wait_until(last + 40);
+    end
+
+    // register meter write in operation A of slot K
+    if (regop != null) begin
+      d         = parse_dir(regop.words[4], path);
+      s         = int'(case_number(regop, 5));
+      committed = case_number(regop, 6);
+      excess    = case_number(regop, 7);
+      profile   = int'(case_number(regop, 8));
+      value     = 0;
+      if (regop.words.size() == 11) begin
+        if (regop.words[9] != "stamp") fail($sformatf("%s line %0d: expected 'stamp S'", path, regop.number));
+        value = case_number(regop, 10);
+      end
+      if (admit != null && (parse_dir(admit.words[4], path) != d || case_number(admit, 5) != s))
+        fail($sformatf("%s: the admitted refund must meet the meter write", path));
+      reserved[d][s] = 1'b1;
+      filler_profile = int'(case_number(profiles[0], 2));
+      foreach (profiles[i]) if (parse_dir(profiles[i].words[1], path) == d) filler_profile = int'(case_number(profiles[i], 2));
+      filler = pick_subscriber(d, ((s / 256) + 1) % NUM_BANKS);
+      write_full(d, filler, filler_profile);
+
+      // staging, the timestamp field included, which the block must ignore
+      reg_write(ADDR_MTR_DATA0, 32'(committed));
+      reg_write(ADDR_MTR_DATA1, 32'(excess));
+      reg_write(ADDR_MTR_DATA2, (32'(value) << 16) | 32'(profile));
+      staged_valid = 1'b0;
+
+      // slot K: the command reaches the core well before it, and the ticks fall as the case asks
+      k_slot = (cycle + 160 - first_slot + 3) / 4;
+      found  = 0;
+      for (int tries = 0; tries < 64 && found == 0; tries++) begin
+        case_bind("K", k_slot);
+        if (pipeline_ticks_ok(quiet, boundary, first_slot)) found = 1;
+        else k_slot++;
+      end
+      if (found == 0) fail($sformatf("%s: no slot K meets the tick statements", path));
+      k_first = k_slot - 24;
+      k_last  = k_slot + 40;
+      if (meter_expect != null && (parse_dir(meter_expect.words[2], path) != d || case_number(meter_expect, 3) != s))
+        fail($sformatf("%s: expect meter must name the written subscriber", path));
+
+      // busy operations: filler descriptors in A, one refund per slot in B (accepted
+      // in phase 3, so admitted in the next slot's B). The three slots after K carry
+      // descriptors to the written subscriber, whose colours show the word, since a
+      // later register read would refill it to the caps.
+      observed.delete();
+      if (meter_expect != null) begin
+        observed.push_back(int'(case_number(meter_expect, 4) / 16));
+        observed.push_back(int'(case_number(meter_expect, 5) / 16));
+        observed.push_back(1);
+      end
+      for (longint j = k_first; j <= k_last; j++) begin
+        handle = 16'hF000 + int'(j - k_first);
+        if (j > k_slot && j - k_slot <= observed.size())
+          inject_descriptor(d, first_slot + 4 * j, s, observed[j - k_slot - 1], 0, handle);
+        else if (j != k_slot)
+          inject_descriptor(d, first_slot + 4 * j, filler, 64, 0, handle);
+        if (j > k_first) begin
+          if (j == k_slot && admit != null)
+            inject_refund(d, first_slot + 4 * (j - 1) + 3, s, int'(case_number(admit, 6)), case_number(admit, 7) != 0);
+          else
+            inject_refund(d, first_slot + 4 * (j - 1) + 3, filler, 64, 1'b0);
+        end
+      end
+      case_record = 1'b1;
+
+      // the command, posted without waiting for its acknowledge
+      wait_until(first_slot + 4 * (k_first + 2));
+      request_direction  = d;
+      request_subscriber = s;
+      request_write      = 1'b1;
+      request_committed  = committed;
+      request_excess     = excess;
+      request_profile    = profile;
+      request_core_reset = 1'b0;
+      request_start      = cycle;
+      request_active     = 1'b1;
+      write_serial[d]++;
+      call_write     = 1'b1;
+      call_address   = ADDR_MTR_CMD;
+      call_data      = (32'd1 << 13) | (32'(d) << 12) | 32'(s);
+      call_immediate = 1'b0;
+      call_limit     = REG_LIMIT;
+      call_hold      = 1'b0;
+      call_pending   = 1'b1;
+
+      // the meter word after operation B of slot K, from the scoreboard's serial model
+      wait_until(first_slot + 4 * k_slot + 3);
+      if (meter_expect != null) begin
+        written = 0;
+        foreach (meters[d][s][i]) begin
+          if (meters[d][s][i].written) begin
+            written++;
+            if (meters[d][s][i].committed != case_number(meter_expect, 4) || meters[d][s][i].excess != case_number(meter_expect, 5) ||
+                meters[d][s][i].profile != int'(case_number(meter_expect, 6)))
+              fail($sformatf("%s line %0d: serial model gives tc %0d te %0d profile %0d after slot K", path, meter_expect.number,
+                             meters[d][s][i].committed, meters[d][s][i].excess, meters[d][s][i].profile));
+          end
+        end
+        if (written != 1) fail($sformatf("%s: %0d candidate meter writes by slot K, expected one", path, written));
+      end
+      while (call_pending) @(negedge clk);
+      request_active = 1'b0;
+      if (call_aborted) fail($sformatf("%s: meter write cut", path));
+      if (call_ack_cycle >= first_slot + 4 * k_last)
+        fail($sformatf("%s: meter write acknowledged after the busy slots, so not in slot K", path));
+      close_write();
+      foreach (meters[d][s][i]) begin
+        if (meters[d][s][i].write_cycle != first_slot + 4 * k_slot + 1)
+          fail($sformatf("%s: the scoreboard placed the meter write at cycle %0d, not in operation A of slot K", path,
+                         meters[d][s][i].write_cycle - first_slot));
+      end
+      wait_until(first_slot + 4 * k_last + 40);
+      $display("model_cases: %s: slot K = %0d, meter write acknowledged %0d cycles after its operation", path,
+               k_slot, call_ack_cycle - (first_slot + 4 * k_slot + 1));
+    end
+
+    drain();
+    case_record = 1'b0;
+
+    // decisions of the case's own handles, in order
+    for (int dd = 0; dd < 2; dd++) begin
+      foreach (case_handles[dd][i]) begin
+        foreach (descs[j]) begin
+          if (parse_dir(descs[j].words[2], path) == dd && case_handles[dd][i] == 16'(case_number(descs[j], 6))) begin
+            handles[dd].push_back(case_handles[dd][i]);
+            colors[dd].push_back(case_colors[dd][i]);
+          end
+        end
+      end
+    end
+    text = "";
+    foreach (decisions[i]) begin
+      d = parse_dir(decisions[i].words[1], path);
+      if (handles[d].size() == 0)
+        fail($sformatf("%s line %0d: no %s decision left for handle %0d", path, decisions[i].number, direction_name(d),
+                       case_number(decisions[i], 2)));
+      if (handles[d][0] != 16'(case_number(decisions[i], 2)) || colors[d][0] != int'(case_number(decisions[i], 3)))
+        fail($sformatf("%s line %0d: %s decision is handle 0x%0h %s, the case expects 0x%0h %s", path, decisions[i].number,
+                       direction_name(d), handles[d][0], color_name(colors[d][0]), case_number(decisions[i], 2),
+                       color_name(int'(case_number(decisions[i], 3)))));
+      text = {text, $sformatf(" 0x%0h:%s", handles[d][0], color_name(colors[d][0]))};
+      void'(handles[d].pop_front());
+      void'(colors[d].pop_front());
+    end
+    if (handles[0].size() + handles[1].size() > 0) fail($sformatf("%s: decisions the case does not expect", path));
+    if (regop != null) begin
+      foreach (case_handles[d][i])
+        if (case_handles[d][i] > 16'hF000 + 16'(k_slot - k_first) && case_handles[d][i] <= 16'hF000 + 16'(k_slot - k_first + observed.size()))
+          text = {text, $sformatf(" slot K+%0d:%s", case_handles[d][i] - 16'hF000 - 16'(k_slot - k_first), color_name(case_colors[d][i]))};
+      read_meter(d, s, word);
+      text = {text, $sformatf(" read back tc %0d te %0d stamp %0d profile %0d", word[21:0], word[43:22], word[55:44], word[63:56])};
+    end
+    check_all_counters();
+    if (!failed) $display("model_cases: %s passed,%s", path, text);
+  endtask
+
+  task automatic run_model_case(string path);
+    plcr_case_line lines[$];
+    bit            pipeline;
+    case_label = path;
+    read_case_file(path, lines);
+    pipeline = 1'b0;
+    foreach (lines[i]) begin
+      case (lines[i].words[0])
+        "profile", "meter", "desc", "reset", "regop", "admit", "quiet", "boundary": pipeline = 1'b1;
+        default: ;
+      endcase
+    end
+    if (pipeline) run_pipeline_case(path, lines);
+    else run_timed_case(path, lines);
+  endtask
+
+  task automatic test_model_cases();
+    string files[$];
+    string only;
+    int    ran;
+    list_model_cases(files);
+    cycle_limit = 2900000;
+    if (period_ns != 1.0) fail("model_cases: the case times need a 1 ns core clock");
+    only = "";
+    void'($value$plusargs("case=%s", only));
+    power_up();
+    ran = 0;
+    foreach (files[i]) begin
+      if (only == "" || files[i] == {"tests/cases/", only, ".case"}) begin
+        run_model_case(files[i]);
+        ran++;
+      end
+    end
+    if (ran == 0) fail("model_cases: no case ran");
+    $display("model_cases: %0d case files replayed", ran);
+  endtask
+
+  // ================================================================
   // Start
   // ================================================================
   task automatic init_bench();
@@ -2731,6 +3936,7 @@ module plcr_tb;
     reset_seen     = 1'b0;
     reset_cycle    = 0;
     release_cycle  = 0;
+    rst_low_cycle  = 0;
     first_slot     = 0;
     last_slot      = 0;
     epoch          = 0;
@@ -2773,6 +3979,7 @@ module plcr_tb;
       traffic_len_max[d]            = 64;
       traffic_refund_len_min[d]     = 64;
       traffic_refund_len_max[d]     = 64;
+      traffic_refund_bucket[d]      = -1;
       traffic_color_mode[d]         = 0;
       traffic_gap_period[d]         = 0;
       traffic_until[d]              = 64'h7FFF_FFFF_FFFF;
@@ -2810,7 +4017,7 @@ module plcr_tb;
 
   task automatic finish_run();
     print_latency();
-    $display("BENCH PASS");
+    if (!failed) $display("BENCH PASS");
     $finish;
   endtask
 
@@ -2834,6 +4041,7 @@ module plcr_tb;
       "bist_fault":    run_selected = 9;
       "errors":        run_selected = 10;
       "cases":         run_selected = 11;
+      "model_cases":   run_selected = 12;
       default:         fail($sformatf("unknown run '%s'", test_name));
     endcase
   end
@@ -2849,6 +4057,7 @@ module plcr_tb;
   initial begin wait (run_selected == 9);  run_bist(1'b1);       finish_run(); end
   initial begin wait (run_selected == 10); test_errors();        finish_run(); end
   initial begin wait (run_selected == 11); test_cases();         finish_run(); end
+  initial begin wait (run_selected == 12); test_model_cases();   finish_run(); end
 
   // watchdog on simulated time, in case the clock stops
   initial begin
