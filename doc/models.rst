@@ -126,8 +126,9 @@ previous one has reached cycle 9.
 Each operation reads its bank at the end of cycle 2, sends its profile index
 in cycle 4 (its own, or the new index of the youngest older register write to
 its subscriber), samples the tick in cycle 6, takes the result of the
-youngest older operation to its subscriber from the history in cycle 8,
-forms its result and decision in cycle 9, and writes its bank at the end of
+youngest older operation to its subscriber from the history in cycle 8 (the
+RTL takes it in cycle 6, or at the end of cycle 7 for the operation two cycles
+older, which gives the same result), forms its result and decision in cycle 9, and writes its bank at the end of
 cycle 11. The tick advances at most twice in a run, at least 8 cycles apart.
 Tokens run from 0 to 7 and timestamps wrap at 4 units. The two profiles
 differ in rates, bursts, rate exponent (0 and 1) and coupling.

@@ -115,8 +115,8 @@ the same stages two cycles later.
    3      read data through the bank mux into the meter register          middle band
    4      profile index, own or forwarded, to the profile RAM             middle band
    5      profile data into the profile register                          profile RAM
-   6      ``now_units`` and elapsed units                                 datapath
-   7      elapsed units times both rates                                  datapath
+   6      ``now_units``, elapsed units, older forwarded result            datapath
+   7      carry-save products of elapsed units and both rates             datapath
    8      forward merge, credit, cap at the bursts, coupling              datapath
    9      colour and debit, or refund credit; result and decision         datapath
    10     decision at the east pins; write data toward the bank field     middle band
@@ -143,9 +143,14 @@ give reads and writes the same parity.
 An operation issued 2, 4, 6 or 8 cycles after an older one on the same
 subscriber reads the bank before the older one has written it back. The hazard
 unit compares subscribers at issue and records the youngest such older
-operation. In cycle 8 the operation then takes that operation's result from a
-four-entry result history in place of the word that it read and refilled. The
-history holds the results of the last four operations and shifts every two
+operation. The operation then uses that operation's result in place of the
+word that it read, and adds no product of its own. A result of an operation 4,
+6 or 8 cycles older is taken from the result history in cycle 6. The result of
+the operation 2 cycles older is taken at the edge that loads it into the
+result register, at the end of cycle 7, so the loop from one result through
+the next operation's merge and colour stages spans two cycles with no
+compressor in it. The history holds the results of the last four operations
+(the result register and the entries behind it) and shifts every two
 cycles.
 
 Time advances in ticks of 64 cycles, so the forwarded result was stamped at

@@ -22,6 +22,8 @@ module plcr_color_debit (
   input  logic        committed_full,
   input  logic        excess_full,
   input  logic [11:0] stamp,
+  output logic [21:0] committed_result,
+  output logic [21:0] excess_result,
   output logic [63:0] result_word,
   output logic        dec_valid,
   output logic [15:0] dec_handle,
@@ -63,8 +65,6 @@ module plcr_color_debit (
   logic        green;
   logic        yellow;
   logic [1:0]  decision_color;
-  logic [21:0] committed_result;
-  logic [21:0] excess_result;
   logic        decision;
   logic        event_load;
   logic        result_load;

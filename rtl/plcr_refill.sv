@@ -18,8 +18,8 @@ module plcr_refill (
   input  logic [21:0] older_excess,
   input  logic        older_stamp,
   input  logic        stage7_meter,
-  input  logic [21:0] result_committed,
-  input  logic [21:0] result_excess,
+  input  logic [21:0] new_result_committed,
+  input  logic [21:0] new_result_excess,
   output logic [21:0] committed_max,
   output logic [21:0] excess_max,
   output logic [22:0] committed_room,
@@ -36,9 +36,14 @@ module plcr_refill (
   // Signals
   // ------------------------------------------------------------------
 
-  // Every sum in op cycle 8 is a late operand plus values registered in op
-  // cycle 7. The late operand is the product of this operation, or the
-  // previous operation's result when that one had the same subscriber.
+  // The credit and the base reach op cycle 8 as pairs of rows that are
+  // never added on their own. Each pair holds the product and base in
+  // carry-save form, the previous operation's result and its rate step, or
+  // an older operation's result and its rate step. The previous result is
+  // taken at the edge that loads it into the result register and joins the
+  // rows through OR gates only, so the two-cycle forwarding loop holds no
+  // compressor. Every sum and cap compare in op cycle 8 is then at most one
+  // 3:2 level and one adder.
   localparam int WIDTH = 28;
 
   logic [23:0]      committed_rate;
@@ -49,25 +54,9 @@ module plcr_refill (
 
   logic [11:0]      now_units;
   logic [11:0]      elapsed;
-  logic             stage6_load;
-  logic             stage6_clk;
   logic [5:0][2:0]  elapsed_digit;
   logic [25:0]      committed_triple;
   logic [25:0]      excess_triple;
-  logic [5:0][2:0]  stage6_digit;
-  logic [25:0]      stage6_committed_triple;
-  logic [25:0]      stage6_excess_triple;
-  logic [11:0]      stage6_now;
-  logic [WIDTH-1:0] spill_base;
-  logic [24:0]      rate_sum;
-  logic [21:0]      stage6_committed_base;
-  logic [21:0]      stage6_excess_base;
-  logic [WIDTH-1:0] stage6_spill_base;
-  logic [24:0]      stage6_rate_sum;
-  logic             stage6_add_rate;
-  logic             stage6_own;
-  logic             stage6_latest;
-
   logic             forward_latest;
   logic             forward_older;
   logic             own;
@@ -75,36 +64,92 @@ module plcr_refill (
   logic             add_rate;
   logic [21:0]      committed_base;
   logic [21:0]      excess_base;
-  logic [23:0]      committed_step;
-  logic [23:0]      excess_step;
-  logic [24:0]      spill_step;
   logic [21:0]      committed_cap;
   logic [21:0]      excess_cap;
-  logic [35:0]      committed_product;
-  logic [35:0]      excess_product;
+  logic             stage6_load;
+  logic             stage6_clk;
+  logic [5:0][2:0]  stage6_digit;
+  logic [25:0]      stage6_committed_triple;
+  logic [25:0]      stage6_excess_triple;
+  logic [23:0]      stage6_committed_rate;
+  logic [23:0]      stage6_excess_rate;
+  logic [22:0]      stage6_cap_sum;
+  logic [11:0]      stage6_now;
+  logic [21:0]      stage6_committed_base;
+  logic [21:0]      stage6_excess_base;
+  logic             stage6_latest;
+  logic             stage6_latest_step;
+  logic             stage6_older_step;
+
+  logic [23:0]      committed_product_sum;
+  logic [23:0]      committed_product_carry;
+  logic             committed_product_high;
+  logic [23:0]      excess_product_sum;
+  logic [23:0]      excess_product_carry;
+  logic             excess_product_high;
+  logic             step_taken;
+  logic [23:0]      committed_step;
+  logic [23:0]      excess_step;
+  logic [23:0]      committed_older_step;
+  logic [23:0]      excess_older_step;
+  logic [23:0]      committed_row_sum;
+  logic [24:0]      committed_row_carry;
+  logic [23:0]      excess_row_sum;
+  logic [24:0]      excess_row_carry;
+  logic [WIDTH-1:0] committed_spill_sum;
+  logic [WIDTH-1:0] committed_spill_carry;
+  logic [WIDTH-1:0] excess_spill_sum;
+  logic [WIDTH-1:0] excess_spill_carry;
+  logic [WIDTH-1:0] spill_first_sum;
+  logic [WIDTH-1:0] spill_first_carry;
+  logic [WIDTH-1:0] spill_row_sum;
+  logic [WIDTH-1:0] spill_row_carry;
+  logic [23:0]      committed_latest_step;
+  logic [23:0]      excess_latest_step;
+  logic [26:0]      offset_pair_xor;
+  logic [26:0]      offset_pair_and;
+  logic [26:0]      spill_offset_sum;
+  logic [26:0]      spill_offset_carry;
+  logic [26:0]      spill_over_offset_sum;
+  logic [26:0]      spill_over_offset_carry;
   logic             stage7_load;
   logic             stage7_clk;
-  logic [35:0]      stage7_committed_product;
-  logic [35:0]      stage7_excess_product;
-  logic [WIDTH-1:0] stage7_committed_early;
-  logic [WIDTH-1:0] stage7_excess_early;
-  logic [WIDTH-1:0] stage7_spill_early;
-  logic             stage7_own;
-  logic             stage7_latest;
+  logic [23:0]      stage7_committed_sum;
+  logic [24:0]      stage7_committed_carry;
+  logic [23:0]      stage7_excess_sum;
+  logic [24:0]      stage7_excess_carry;
+  logic [26:0]      stage7_spill_sum;
+  logic [26:0]      stage7_spill_carry;
+  logic [26:0]      stage7_spill_offset;
+  logic [26:0]      stage7_spill_over_offset;
+  logic             stage7_committed_high;
+  logic             stage7_excess_high;
   logic             stage7_coupling;
 
-  logic [WIDTH-1:0] committed_late;
-  logic [WIDTH-1:0] excess_late;
-  logic [WIDTH-1:0] committed_limit;
-  logic [WIDTH-1:0] excess_limit;
-  logic             committed_overflow;
-  logic             excess_overflow;
-  logic [21:0]      committed_sum;
-  logic [21:0]      excess_sum;
-  logic [21:0]      spill_sum;
+  logic [WIDTH-1:0] committed_sum_row;
+  logic [WIDTH-1:0] committed_carry_row;
+  logic [WIDTH-1:0] excess_sum_row;
+  logic [WIDTH-1:0] excess_carry_row;
+  logic [WIDTH-1:0] spill_sum_row;
+  logic [WIDTH-1:0] spill_carry_row;
+  logic [WIDTH-1:0] committed_limit_row;
+  logic [WIDTH-1:0] excess_limit_row;
+  logic [WIDTH-1:0] spill_offset_row;
+  logic [WIDTH-1:0] spill_over_offset_row;
+  logic [WIDTH-1:0] committed_pair_xor;
+  logic [WIDTH-1:0] committed_pair_and;
+  logic [WIDTH-1:0] excess_pair_xor;
+  logic [WIDTH-1:0] excess_pair_and;
+  logic [WIDTH-1:0] spill_pair_xor;
+  logic [WIDTH-1:0] spill_pair_and;
+  logic [21:0]      committed_total;
+  logic [21:0]      excess_total;
+  logic [21:0]      spill_total;
   logic [WIDTH-1:0] committed_over;
   logic [WIDTH-1:0] excess_over;
   logic [WIDTH-1:0] spill_over;
+  logic             committed_overflow;
+  logic             excess_overflow;
   logic             committed_above;
   logic             excess_above;
   logic             spill_above;
@@ -125,19 +170,6 @@ module plcr_refill (
 
   assign now_units = 12'(tick >> rate_exponent);
 
-  // Restamp and register write take no credit
-  assign elapsed = stage5_keep ? 12'd0 : now_units - stage5_stamp;
-
-  // Multiplier operands: elapsed in decoded radix-4 digits, rates times three
-  for (genvar i = 0; i < 6; i++) begin : g_digit
-    assign elapsed_digit[i][0] = !elapsed[2*i+1] && elapsed[2*i];
-    assign elapsed_digit[i][1] = elapsed[2*i+1] && !elapsed[2*i];
-    assign elapsed_digit[i][2] = elapsed[2*i+1] && elapsed[2*i];
-  end
-
-  assign committed_triple = 26'(committed_rate) + 26'({committed_rate, 1'b0});
-  assign excess_triple    = 26'(excess_rate) + 26'({excess_rate, 1'b0});
-
   // Forward selection
   // A forwarded word is at most one time unit old, so its credit is one rate
   // or none, chosen by bit 0 of the two time units. In op cycle 6 the stage 6
@@ -150,6 +182,25 @@ module plcr_refill (
   assign step     = forward_latest ? now_units[0] ^ stage6_now[0] : now_units[0] ^ older_stamp;
   assign add_rate = !own && step && !stage5_keep;
 
+  // Elapsed time
+  // Only the own word takes the product. Restamp and register write take no
+  // credit, and a forwarded word has its step instead, so in those cases the
+  // digits are zero and the product rows come out zero.
+  assign elapsed = (own && !stage5_keep) ? now_units - stage5_stamp : 12'd0;
+
+  // Multiplier operands: elapsed in decoded radix-4 digits, rates times three
+  for (genvar i = 0; i < 6; i++) begin : g_digit
+    assign elapsed_digit[i][0] = !elapsed[2*i+1] && elapsed[2*i];
+    assign elapsed_digit[i][1] = elapsed[2*i+1] && !elapsed[2*i];
+    assign elapsed_digit[i][2] = elapsed[2*i+1] && elapsed[2*i];
+  end
+
+  assign committed_triple = 26'(committed_rate) + 26'({committed_rate, 1'b0});
+  assign excess_triple    = 26'(excess_rate) + 26'({excess_rate, 1'b0});
+
+  // Base words
+  // The previous operation's result arrives in op cycle 7, so its base is
+  // zero here.
   always_comb begin
     if (forward_older) begin
       committed_base = older_committed;
@@ -171,10 +222,6 @@ module plcr_refill (
   assign committed_cap = stage5_keep ? 22'h3FFFFF : {committed_burst, 4'd0};
   assign excess_cap    = stage5_keep ? 22'h3FFFFF : {excess_burst, 4'd0};
 
-  // Coupling sum parts that do not wait for the step
-  assign spill_base = WIDTH'(committed_base) + WIDTH'(excess_base) - WIDTH'(committed_cap);
-  assign rate_sum   = 25'(committed_rate) + 25'(excess_rate);
-
   assign stage6_load = !odd_cycle && stage5_meter;
 
   plcr_icg u_stage6_gate (
@@ -184,41 +231,88 @@ module plcr_refill (
     .gated_clk   (stage6_clk)
   );
 
+  // The rates are copied here so that the products and steps of op cycle 7
+  // start from local flops instead of the profile register.
   always_ff @(posedge stage6_clk) begin
     stage6_digit            <= elapsed_digit;
     stage6_committed_triple <= committed_triple;
     stage6_excess_triple    <= excess_triple;
+    stage6_committed_rate   <= committed_rate;
+    stage6_excess_rate      <= excess_rate;
+    stage6_cap_sum          <= 23'(committed_cap) + 23'(excess_cap) + 23'd1;
     stage6_now              <= now_units;
     stage6_committed_base   <= committed_base;
     stage6_excess_base      <= excess_base;
-    stage6_spill_base       <= spill_base;
-    stage6_rate_sum         <= rate_sum;
-    stage6_add_rate         <= add_rate;
-    stage6_own              <= own;
     stage6_latest           <= forward_latest;
+    stage6_latest_step      <= forward_latest && add_rate;
+    stage6_older_step       <= forward_older && add_rate;
   end
 
   // ------------------------------------------------------------------
-  // Op cycle 7: products and early operands
+  // Op cycle 7: products, credit rows and coupling offsets
   // ------------------------------------------------------------------
 
   plcr_credit_product u_committed_product (
-    .rate        (committed_rate),
-    .rate_triple (stage6_committed_triple),
-    .digit       (stage6_digit),
-    .product     (committed_product)
+    .rate          (stage6_committed_rate),
+    .rate_triple   (stage6_committed_triple),
+    .digit         (stage6_digit),
+    .product_sum   (committed_product_sum),
+    .product_carry (committed_product_carry),
+    .product_high  (committed_product_high)
   );
 
   plcr_credit_product u_excess_product (
-    .rate        (excess_rate),
-    .rate_triple (stage6_excess_triple),
-    .digit       (stage6_digit),
-    .product     (excess_product)
+    .rate          (stage6_excess_rate),
+    .rate_triple   (stage6_excess_triple),
+    .digit         (stage6_digit),
+    .product_sum   (excess_product_sum),
+    .product_carry (excess_product_carry),
+    .product_high  (excess_product_high)
   );
 
-  assign committed_step = stage6_add_rate ? committed_rate : 24'd0;
-  assign excess_step    = stage6_add_rate ? excess_rate : 24'd0;
-  assign spill_step     = stage6_add_rate ? stage6_rate_sum : 25'd0;
+  // Rate steps
+  assign step_taken           = stage6_latest_step || stage6_older_step;
+  assign committed_step       = {24{step_taken}} & stage6_committed_rate;
+  assign excess_step          = {24{step_taken}} & stage6_excess_rate;
+  assign committed_older_step = {24{stage6_older_step}} & stage6_committed_rate;
+  assign excess_older_step    = {24{stage6_older_step}} & stage6_excess_rate;
+
+  // Product and base rows
+  // The product rows are zero unless the operation takes its own word, so
+  // for a forwarded word the base comes out alone in the sum row and the
+  // carry row is free for the step.
+  assign committed_row_sum   = committed_product_sum ^ committed_product_carry ^ 24'(stage6_committed_base);
+  assign committed_row_carry = {(committed_product_sum & committed_product_carry) | (committed_product_sum & 24'(stage6_committed_base)) | (committed_product_carry & 24'(stage6_committed_base)), 1'b0};
+  assign excess_row_sum      = excess_product_sum ^ excess_product_carry ^ 24'(stage6_excess_base);
+  assign excess_row_carry    = {(excess_product_sum & excess_product_carry) | (excess_product_sum & 24'(stage6_excess_base)) | (excess_product_carry & 24'(stage6_excess_base)), 1'b0};
+
+  // Coupled rows, both buckets in one pair
+  // The previous operation's result bypasses this compressor, and its step
+  // moves into the offset instead.
+  assign committed_spill_sum   = WIDTH'(committed_row_sum);
+  assign committed_spill_carry = WIDTH'(committed_row_carry | 25'(committed_older_step));
+  assign excess_spill_sum      = WIDTH'(excess_row_sum);
+  assign excess_spill_carry    = WIDTH'(excess_row_carry | 25'(excess_older_step));
+
+  assign spill_first_sum   = committed_spill_sum ^ committed_spill_carry ^ excess_spill_sum;
+  assign spill_first_carry = {(committed_spill_sum[WIDTH-2:0] & committed_spill_carry[WIDTH-2:0]) | (committed_spill_sum[WIDTH-2:0] & excess_spill_sum[WIDTH-2:0]) | (committed_spill_carry[WIDTH-2:0] & excess_spill_sum[WIDTH-2:0]), 1'b0};
+  assign spill_row_sum     = spill_first_sum ^ spill_first_carry ^ excess_spill_carry;
+  assign spill_row_carry   = {(spill_first_sum[WIDTH-2:0] & spill_first_carry[WIDTH-2:0]) | (spill_first_sum[WIDTH-2:0] & excess_spill_carry[WIDTH-2:0]) | (spill_first_carry[WIDTH-2:0] & excess_spill_carry[WIDTH-2:0]), 1'b0};
+
+  // Coupling offsets
+  // The previous operation's two steps less the committed cap, and that less
+  // the excess cap less one. Each negated cap takes its +1 in the free low
+  // bit of the carry row.
+  assign committed_latest_step = {24{stage6_latest_step}} & stage6_committed_rate;
+  assign excess_latest_step    = {24{stage6_latest_step}} & stage6_excess_rate;
+
+  assign offset_pair_xor = 27'(committed_latest_step) ^ 27'(excess_latest_step);
+  assign offset_pair_and = 27'(committed_latest_step) & 27'(excess_latest_step);
+
+  assign spill_offset_sum        = offset_pair_xor ^ ~27'(committed_cap);
+  assign spill_offset_carry      = {offset_pair_and[25:0] | (offset_pair_xor[25:0] & ~26'(committed_cap)), 1'b1};
+  assign spill_over_offset_sum   = offset_pair_xor ^ ~27'(stage6_cap_sum);
+  assign spill_over_offset_carry = {offset_pair_and[25:0] | (offset_pair_xor[25:0] & ~26'(stage6_cap_sum)), 1'b1};
 
   assign stage7_load = odd_cycle && stage5_meter;
 
@@ -230,13 +324,16 @@ module plcr_refill (
   );
 
   always_ff @(posedge stage7_clk) begin
-    stage7_committed_product <= committed_product;
-    stage7_excess_product    <= excess_product;
-    stage7_committed_early   <= WIDTH'(stage6_committed_base) + WIDTH'(committed_step);
-    stage7_excess_early      <= WIDTH'(stage6_excess_base) + WIDTH'(excess_step);
-    stage7_spill_early       <= stage6_spill_base + WIDTH'(spill_step);
-    stage7_own               <= stage6_own;
-    stage7_latest            <= stage6_latest;
+    stage7_committed_sum     <= committed_row_sum | ({24{stage6_latest}} & 24'(new_result_committed));
+    stage7_committed_carry   <= committed_row_carry | 25'(committed_step);
+    stage7_excess_sum        <= excess_row_sum | ({24{stage6_latest}} & 24'(new_result_excess));
+    stage7_excess_carry      <= excess_row_carry | 25'(excess_step);
+    stage7_spill_sum         <= 27'(spill_row_sum) | ({27{stage6_latest}} & 27'(new_result_committed));
+    stage7_spill_carry       <= 27'(spill_row_carry) | ({27{stage6_latest}} & 27'(new_result_excess));
+    stage7_spill_offset      <= spill_offset_sum + spill_offset_carry;
+    stage7_spill_over_offset <= spill_over_offset_sum + spill_over_offset_carry;
+    stage7_committed_high    <= committed_product_high;
+    stage7_excess_high       <= excess_product_high;
     stage7_coupling          <= profile[89];
     color_aware              <= profile[88];
     committed_max            <= committed_cap;
@@ -246,42 +343,52 @@ module plcr_refill (
   end
 
   // ------------------------------------------------------------------
-  // Op cycle 8: late operand, sums, cap flags and coupling
+  // Op cycle 8: sums, cap flags and coupling
   // ------------------------------------------------------------------
 
-  // Late operand
-  always_comb begin
-    if (stage7_latest) begin
-      committed_late = WIDTH'(result_committed);
-      excess_late    = WIDTH'(result_excess);
-    end
-    else if (stage7_own) begin
-      committed_late = WIDTH'(stage7_committed_product[23:0]);
-      excess_late    = WIDTH'(stage7_excess_product[23:0]);
-    end
-    else begin
-      committed_late = '0;
-      excess_late    = '0;
-    end
-  end
+  // Rows at the compare width
+  // A cap enters inverted, so a sum plus the inverted cap is negative
+  // exactly when the sum is within the cap.
+  assign committed_sum_row     = WIDTH'(stage7_committed_sum);
+  assign committed_carry_row   = WIDTH'(stage7_committed_carry);
+  assign excess_sum_row        = WIDTH'(stage7_excess_sum);
+  assign excess_carry_row      = WIDTH'(stage7_excess_carry);
+  assign spill_sum_row         = WIDTH'(stage7_spill_sum);
+  assign spill_carry_row       = WIDTH'(stage7_spill_carry);
+  assign committed_limit_row   = ~WIDTH'(committed_max);
+  assign excess_limit_row      = ~WIDTH'(excess_max);
+  assign spill_offset_row      = {{(WIDTH-27){stage7_spill_offset[26]}}, stage7_spill_offset};
+  assign spill_over_offset_row = {{(WIDTH-27){stage7_spill_over_offset[26]}}, stage7_spill_over_offset};
 
-  // A product of 2^24 or more fills its bucket whatever the rest holds, so
-  // only its low bits enter the sums and the high bits force the caps.
-  assign committed_overflow = stage7_own && |stage7_committed_product[35:24];
-  assign excess_overflow    = stage7_own && |stage7_excess_product[35:24];
+  // Committed bucket
+  assign committed_pair_xor = committed_sum_row ^ committed_carry_row;
+  assign committed_pair_and = committed_sum_row & committed_carry_row;
 
-  assign committed_limit = WIDTH'(committed_max);
-  assign excess_limit    = WIDTH'(excess_max);
+  assign committed_total = 22'(committed_sum_row + committed_carry_row);
+  assign committed_over  = (committed_pair_xor ^ committed_limit_row)
+                         + {committed_pair_and[WIDTH-2:0] | (committed_pair_xor[WIDTH-2:0] & committed_limit_row[WIDTH-2:0]), 1'b0};
 
-  // Sums, kept to the bucket width because a sum above its cap is not used
-  assign committed_sum = 22'(committed_late + stage7_committed_early);
-  assign excess_sum    = 22'(excess_late + stage7_excess_early);
-  assign spill_sum     = 22'(committed_late + excess_late + stage7_spill_early);
+  // Excess bucket
+  assign excess_pair_xor = excess_sum_row ^ excess_carry_row;
+  assign excess_pair_and = excess_sum_row & excess_carry_row;
 
-  // Cap signs, each a sum minus its cap minus one
-  assign committed_over = committed_late + stage7_committed_early - committed_limit - WIDTH'(1);
-  assign excess_over    = excess_late + stage7_excess_early - excess_limit - WIDTH'(1);
-  assign spill_over     = committed_late + excess_late + stage7_spill_early - excess_limit - WIDTH'(1);
+  assign excess_total = 22'(excess_sum_row + excess_carry_row);
+  assign excess_over  = (excess_pair_xor ^ excess_limit_row)
+                      + {excess_pair_and[WIDTH-2:0] | (excess_pair_xor[WIDTH-2:0] & excess_limit_row[WIDTH-2:0]), 1'b0};
+
+  // Coupled excess bucket
+  assign spill_pair_xor = spill_sum_row ^ spill_carry_row;
+  assign spill_pair_and = spill_sum_row & spill_carry_row;
+
+  assign spill_total = (spill_pair_xor[21:0] ^ spill_offset_row[21:0])
+                     + {spill_pair_and[20:0] | (spill_pair_xor[20:0] & spill_offset_row[20:0]), 1'b0};
+  assign spill_over  = (spill_pair_xor ^ spill_over_offset_row)
+                     + {spill_pair_and[WIDTH-2:0] | (spill_pair_xor[WIDTH-2:0] & spill_over_offset_row[WIDTH-2:0]), 1'b0};
+
+  // Cap flags
+  // A product of 2^24 or more fills its bucket whatever the rest holds.
+  assign committed_overflow = stage7_committed_high;
+  assign excess_overflow    = stage7_excess_high;
 
   assign committed_above = committed_overflow || !committed_over[WIDTH-1];
   assign excess_above    = excess_overflow || !excess_over[WIDTH-1];
@@ -290,7 +397,10 @@ module plcr_refill (
   // Coupling
   // With coupling, the committed overflow joins the excess sum. The caps
   // themselves are applied in op cycle 9, so here each bucket leaves with a
-  // value and a flag that says the value is above its cap.
+  // value and a flag that says the value is above its cap. The excess flag
+  // does not wait for the committed compare: while the committed bucket is
+  // within its cap the coupled sum is at most the plain one, and above it the
+  // coupled sum is the larger, so the flag is the OR of the two compares.
   assign spill = stage7_coupling && committed_above;
 
   assign stage8_load = !odd_cycle && stage7_meter;
@@ -303,17 +413,11 @@ module plcr_refill (
   );
 
   always_ff @(posedge stage8_clk) begin
-    refilled_committed <= committed_sum;
+    refilled_committed <= committed_total;
     committed_full     <= committed_above;
-    if (spill) begin
-      refilled_excess <= spill_sum;
-      excess_full     <= spill_above;
-    end
-    else begin
-      refilled_excess <= excess_sum;
-      excess_full     <= excess_above;
-    end
-    stamp <= stage6_now;
+    refilled_excess    <= spill ? spill_total : excess_total;
+    excess_full        <= excess_above || (stage7_coupling && spill_above);
+    stamp              <= stage6_now;
   end
 
 endmodule
