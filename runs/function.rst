@@ -9,7 +9,7 @@ Testbench, coverage and mutants
 1. Runs
 =======
 
-The testbench (``tb/plcr_tb.sv``) has eleven runs, listed in ``design.json``.
+The testbench (``tb/plcr_tb.sv``) has twelve runs, listed in ``design.json``.
 ``signoff run signoff/plcr.toml --only lock,design,bench`` passed all of them
 at commit ``416cc62`` in 58 to 68 s of build and run time. The figures below
 are from that run.
@@ -42,10 +42,12 @@ parameter switches off is not counted.
 ==========
 
 The signoff mutant draw caught 26 of 30 mutants over all modules (2 others
-were proved equivalent) and 19 of 20 in control logic at commit ``416cc62``.
-Three earlier draws on weaker benches caught 23 and 25 of 30. The bench
-changes that raised the score are given in the commit message of
-``416cc62``. The survivors are listed below with what is known of them.
+were proved equivalent) and 18 of 20 in control logic on the RTL of commit
+``a67d49a`` and later (the restructured refill stages), in
+``signoff run --only bench,coverage,mutants``. Earlier draws on weaker
+benches caught 23 and 25 of 30; the bench changes that raised the score are
+given in the commit message of ``416cc62``. The survivors are listed below
+with what is known of them.
 
 .. table:: Surviving mutants
 
@@ -62,7 +64,10 @@ changes that raised the score are given in the commit message of
                                                           Listed as a weakness of the bench.
    9    restamp pass not stopped by ``bist_mode``         ``bist_mode`` changes only under reset, so the
                                                           term is redundant in legal use.
-   103  flush handshake ends without seeing the           The bench runs no register-port reset while an
+   101  overflow flag of the excess product blind to      No run makes an excess product of 2^24 tokens or
+        the sum row                                       more below the caps' saturation. Listed as a
+                                                          weakness of the bench.
+   104  flush handshake ends without seeing the           The bench runs no register-port reset while an
         acknowledge fall                                  acknowledge from the previous flush is still high.
    ===  ================================================  ==================================================
 
