@@ -6,8 +6,9 @@ SIGNOFF  ?= signoff
 CONFIG   := signoff/plcr.toml
 
 include flow/flow.mk
+include scripts/checks.mk
 
-.PHONY: all ci check-function early cases model clean
+.PHONY: all ci check-function early cases model clean signoff
 
 all: place
 
@@ -22,6 +23,13 @@ check-function:
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j 4
+
+# ------------------------------------------------------------------
+# Full sign-off: every group in every mode, then the own checks
+# ------------------------------------------------------------------
+signoff: finish
+	$(SIGNOFF) run $(CONFIG) -j 8 --out build/signoff/full; status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # ------------------------------------------------------------------
 # Models and directed cases
