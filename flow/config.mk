@@ -101,12 +101,22 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # ------------------------------------------------------------------
 export PRE_IO_PLACEMENT_TCL  = $(PLCR_ROOT)/flow/pins.tcl
-export POST_DETAIL_PLACE_TCL = $(PLCR_ROOT)/flow/post_place.tcl
 export PLACE_DENSITY         = 0.60
+
+# Chains are stitched on the legal placement, before the tree, and the hook
+# ends with the supply connections of post_place.tcl.
+export POST_DETAIL_PLACE_TCL = $(PLCR_ROOT)/flow/scan_stitch.tcl
 
 # ------------------------------------------------------------------
 # Clock tree and repair
 # ------------------------------------------------------------------
+# The SRAM clock pins leave the clock net before the tree and join the
+# register tree after it (post_cts.tcl). BUFx12 in LVT drives the tree,
+# whose wires are estimated on M5 (set_rc.tcl), and the branches behind the
+# clock gates keep the level count of the ungated ones.
+export PRE_CTS_TCL = $(PLCR_ROOT)/flow/cts_pre.tcl
+export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
+
 # Port budgets follow the built tree, so the SDC is read again after CTS
 # and timing is repaired there.
 export SKIP_CTS_REPAIR_TIMING = 1

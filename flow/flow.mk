@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# flow.mk  Synthesis, floorplan and placement targets
+# flow.mk  ORFS targets from synthesis to GDS
 # ------------------------------------------------------------------
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= build/flow
@@ -16,7 +16,7 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/plcr/base
 
-.PHONY: synth floorplan place check-floorplan picture-place
+.PHONY: synth floorplan place cts global-route route finish scan-chains check-floorplan picture-place picture-route
 
 synth:
 	$(ORFS) synth
@@ -27,6 +27,24 @@ floorplan:
 place:
 	$(ORFS) place
 
+cts:
+	$(ORFS) cts
+
+# Global route alone, to judge overflow and slack before detailed routing
+global-route:
+	$(ORFS) grt
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
+
+# Chain order for the hand-off, traced on the final database
+scan-chains: finish
+	PLCR_ODB=$(FLOW_RESULTS)/6_final.odb PLCR_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
+	  openroad -no_init -no_splash -exit scripts/write_scan_chains.tcl
+
 check-floorplan: place
 	PLCR_ODB=$(FLOW_RESULTS)/3_place.odb PLCR_CONFIG=flow/config.mk \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -36,3 +54,9 @@ picture-place: place
 	PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb PICTURE_PNG=$(FLOW_WORK)/place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash scripts/layout_picture.tcl
 	convert $(FLOW_WORK)/place.png -resize 800x -colors 64 doc/images/plcr_placed.png
+
+# Layout picture of the routed block
+picture-route: finish
+	PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE_PNG=$(FLOW_WORK)/route.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash scripts/layout_picture.tcl
+	convert $(FLOW_WORK)/route.png -resize 800x -colors 64 doc/images/plcr_routed.png

@@ -1,13 +1,221 @@
 # ------------------------------------------------------------------
-# post_cts.tcl  Constraints on the built tree, then timing repair
+# post_cts.tcl  SRAM clocks, constraints on the built tree, repair
+# ------------------------------------------------------------------
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# SRAM clocks on the register tree
+# ------------------------------------------------------------------
+# Each SRAM clock pin gets a buffer of its own on the register tree, placed
+# by the nearest leaf buffer of ungated registers of its clock.
+proc ungated_root {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { return [$net getName] }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return [$net getName] }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+set leaf_nets [dict create]
+foreach net [$block getNets] {
+  set driver NULL
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} { incr registers }
+  }
+  if {$driver eq "NULL" || $registers == 0 || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set parent [[$driver findITerm A] getNet]
+  dict lappend leaf_nets [ungated_root $net] [list $parent $driver]
+}
+
+set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry iterm root
+  if {![dict exists $leaf_nets $root]} {
+    utl::error FLW 942 "post_cts: no register leaf on the tree of $root"
+  }
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set best ""
+  foreach candidate [dict get $leaf_nets $root] {
+    lassign $candidate net driver
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+      set best_x $x
+      set best_y $y
+    }
+  }
+
+  # A chain of buffers at most 40 um apart, the last beside the SRAM pin,
+  # keeps the clock slew at the pin within the sign-off limit. The chain is
+  # fed that many tree levels further up, and one more, so the SRAM is
+  # clocked a little before the registers around it: that covers most of
+  # its 50 ps input hold time and favours its read path.
+  set stages [expr {max(1, int(ceil($best_distance / 40000.0)))}]
+  set feed $best
+  for {set level 0} {$level < $stages} {incr level} {
+    set parent NULL
+    foreach candidate [$feed getITerms] {
+      if {[$candidate isOutputSignal] && [string match BUF* [[[$candidate getInst] getMaster] getName]]} {
+        set parent [[[$candidate getInst] findITerm A] getNet]
+      }
+    }
+    if {$parent eq "NULL"} break
+    set feed $parent
+  }
+  set tap $feed
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $clock_buffer "clkbuf_sram_${index}_$stage"]
+    set net [odb::dbNet_create $block "clknet_sram_${index}_$stage"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    set fraction [expr {double($stage) / $stages}]
+    $buffer setLocation [expr {round($best_x + ($pin_x - $best_x) * $fraction)}] [expr {round($best_y + ($pin_y - $best_y) * $fraction)}]
+    $buffer setPlacementStatus PLACED
+    set feed $net
+  }
+  $iterm connect $feed
+  utl::info FLW 943 [format "post_cts: %s/%s from %s, %.1f um, %d buffers" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$tap getName] [expr {$best_distance / 1000.0}] $stages]
+  incr index
+}
+detailed_placement
+global_connect
+estimate_parasitics -placement
+repair_clock_nets
+
+# ------------------------------------------------------------------
+# Clock mux input
+# ------------------------------------------------------------------
+# The tree builder balances the core clock's input of the register-port
+# clock mux like a clock gate, with a string of delay buffers, and the
+# register-port tree then follows. In shift mode, where test_mode selects
+# clk there, that put the register-port flops about 250 ps after the core
+# flops. The string is removed and the mux input joins the tree one level
+# above where it began, so both domains come out within about a leaf level
+# of each other in shift.
+set mux_inputs {}
+foreach net [$block getNets] {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "NULL" || ![regexp {^(clkbuf|delaybuf)_} [$driver getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    set master [$load getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|INV|ICG|SDF|DFF)} [$master getName]]} continue
+    lappend mux_inputs [list $iterm $net]
+  }
+}
+
+foreach entry $mux_inputs {
+  lassign $entry iterm net
+  set load [$iterm getInst]
+  # walk back along buffers that feed only this gate
+  set chain {}
+  set feed $net
+  while {1} {
+    set source NULL
+    foreach candidate [$feed getITerms] {
+      if {[$candidate isOutputSignal]} { set source [$candidate getInst] }
+    }
+    if {$source eq "NULL" || ![string match delaybuf_* [$source getName]]} break
+    if {[llength [$feed getITerms]] != 2} break
+    lappend chain $source
+    set feed [[$source findITerm A] getNet]
+  }
+  if {![llength $chain]} continue
+  # one level further up: the mux's own gates and the register-port tree
+  # take about the delay of a leaf buffer
+  foreach candidate [$feed getITerms] {
+    if {[$candidate isOutputSignal] && [string match BUF* [[[$candidate getInst] getMaster] getName]]} {
+      set feed [[[$candidate getInst] findITerm A] getNet]
+    }
+  }
+  $iterm disconnect
+  foreach buffer $chain {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {[llength [$output getITerms]] == 0} { odb::dbNet_destroy $output }
+  }
+  $iterm connect $feed
+  utl::info FLW 944 "post_cts: [$load getName]/[[$iterm getMTerm] getName] on [$feed getName], [llength $chain] delay buffers removed"
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Constraints on the built tree
 # ------------------------------------------------------------------
 # The port budgets count from the mean arrival of the built tree, so the SDC
 # is read again here, and the stock repair after CTS is skipped in its favour.
 # ORFS has unset SDC_FILE by now: the path comes in as PLCR_SDC.
 set ::clock_tree_built 1
 source $::env(PLCR_SDC)
+
+# bist_mode and scan_en are static and held by case analysis in every
+# sign-off mode. The flow SDC leaves them free so that the BIST and scan
+# logic behind them is repaired, but their own 500 ps input budget at 1 GHz
+# gave every violation left after the tree (bist_mode through the collar
+# muxes to the SRAM data pins, scan_en to the clock-gate SE pins). Repair
+# stops timing them from here on; the paths from the BIST and scan
+# registers stay timed.
+set_false_path -from [get_ports {bist_mode scan_en}]
 estimate_parasitics -placement
 
-repair_timing_helper
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+# Setup at the slow corner, hold at the fast one with HOLD_SLACK_MARGIN.
+# The tree without repair is saved first, so repair alone can be rerun.
+# Every SRAM input needs about 50 ps of hold and every scan link a little,
+# which took the stock limit of 20% new buffers (RSZ-0060 at 6,331), so
+# the limit is doubled.
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+repair_timing_helper -max_buffer_percent 40
+
+# ------------------------------------------------------------------
+# Synchronizer inputs in shift mode
+# ------------------------------------------------------------------
+# The request flags from the register port reach the core synchronizers
+# with no hold check in the flow, as in the func and bist modes, but the
+# shift mode clocks both sides from clk and times them. Four BUFx2 in front
+# of each first stage keep them clear there.
+set index 0
+foreach pin [get_pins -of_objects [get_cells {u_reg_core.u_*_sync.stage1*}] -filter "name == D"] {
+  set name [get_full_name $pin]
+  for {set step 0} {$step < 4} {incr step} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $name] \
+      -buffer_name "shift_hold_${index}_$step" -net_name "shift_hold_net_${index}_$step"
+  }
+  incr index
+  utl::info FLW 945 "post_cts: four buffers ahead of $name"
+}
 detailed_placement
 check_placement -verbose
+
+# repair and hold buffers onto the grid
+global_connect
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -28,8 +28,14 @@ an estimate.
 
 The table lists every run that reached a stage. Area is the standard-cell
 area with taps, without the 14,513 um2 of SRAMs. Overflow is from a trial
-global route of the placed database; no run has reached detailed routing,
-so there is no DRC count yet.
+global route of the placed database up to run 4, and from the flow's own
+global route from run 9 on. Runs 5 to 8 were started on drafts of the
+refill rework while it was being written, each synthesized afresh, and
+were overtaken by the next draft; run 9 is built from the committed RTL.
+Placement and clock tree figures from run 9 on are timed with
+``constraints/plcr_func.sdc`` in a session of one corner; the global route
+figures are the flow's own, with ``plcr_flow.sdc`` and the exceptions of
+3.8.
 
 ===  =========  ==============  ========  =========  ========  ========  =====  ==========
 Run  Stage      RTL             WNS (ps)  TNS (ps)   Hold      Overflow  DRC    Area (um2)
@@ -38,11 +44,21 @@ Run  Stage      RTL             WNS (ps)  TNS (ps)   Hold      Overflow  DRC    
 2    place      full, 26,138    -47.3     -2,321     -16.7     n/a       n/a    4,097
 3    place      full, 25,469    -44.9     -694       -16.5     0         n/a    4,108
 4    place      full, 25,294    -49.4     -654       -16.7     0         n/a    4,121
+5    place      draft 1         -78.1     -7,259     n/a       n/a       n/a    n/a
+6    cts        draft 2         -38.0     -6,327     n/a       n/a       n/a    n/a
+7    cts        draft 3         +52.3     0          -95.6     n/a       n/a    n/a
+8    cts        draft 4         +1.1      0          +8.9      n/a       n/a    4,933
+9    place      a67d49a         +65.0     0          -13.8     n/a       n/a    3,963
+9    cts        a67d49a         +9.6      0          +12.1     n/a       n/a    4,914
+9    grt        a67d49a         +4.8      0          +19.4     0         n/a    4,945
 ===  =========  ==============  ========  =========  ========  ========  =====  ==========
 
 Run 2 was timed with the functional constraints in the flow. In the BIST
 mode its worst slack was -2,467 ps and in the shift mode -1,181 ps (see
-3.3).
+3.3). Runs 5 to 8 give the flow's figures: run 6 was stopped by hand in
+its repair, run 7 stopped on RSZ-0060 with the hold figure from before
+repair (3.9). With ``plcr_flow.sdc``, where ``bist_mode`` and ``scan_en``
+are still timed at placement, run 9 placed at -104.8 ps and -5,473 ps.
 
 3. Records
 ==========
@@ -188,3 +204,126 @@ least 16.86 um. Nine banks need 293 um and ten need 310 um against cores of
 269 and 277 um, so neither fits. NUM_BANKS stays at 8, the largest count
 that fits, and the block stays at about 25,000 cells, below the plan's
 estimate. No logic is added to reach the planned size.
+
+3.7 Scan chains (runs 5 to 9)
+-----------------------------
+
+``flow/scan_stitch.tcl`` runs in ``POST_DETAIL_PLACE_TCL``. It cuts the
+flops by x into 16 strips of equal count, and each chain climbs the west
+half of its strip and comes down the east half, so that both ends lie at
+the south edge. The scan pins, which the pin placer had put anywhere on
+that edge while they were unconnected, move below their own strip. Each
+synchronizer's first stage is followed on its chain by its own second
+stage, so that it feeds no other flop and never ends a chain, and the
+register-port flops come first on the chains that hold them, so that every
+chain ends on a core flop. Buffers at ``scan_in`` and ``scan_out`` replace
+the RTL's tie cells. The first stitch put the register-port flops last, and
+a trial of the crossings check then found them driving ``scan_out``, which
+is timed on ``clk``::
+
+    fail unlisted/func: 1 crossings with no [[crossing]] entry:
+      u_reg_port.u_done_sync.q (reg_clk) to scan_out[13] (clk).
+
+Run 9 has 16 chains of 267 and 268 flops. ``make scan-chains``
+writes the order, traced through the final netlist, to
+``build/flow/results/asap7/plcr/base/scan_chains.txt``.
+
+``make check-floorplan`` still reports the chains rule as open. Its trace
+follows every flop's output through buffers and inverters and counts an
+output port it reaches as a branch, so the 74 flops that drive ``dec_*``,
+``rfd_ready``, ``reg_ack``, ``reg_rdata`` and ``slot_start`` each end a
+chain there::
+
+    chain 0 ends at '... slot_start' after 43 flops
+
+It also compares the list of loads with the name ``scan_out[i]``, which
+never match, since Tcl writes that list as ``{scan_out[i]}``. With both
+lines mended in a scratch copy (only ``scan_out`` ports counted, the first
+load compared) the rule passed on run 9's placement::
+
+    PASS  chains       16 chains of 267 to 268 flops
+
+3.8 Static mode pins and the clock tree (runs 6 and 7)
+------------------------------------------------------
+
+In run 6 the repair after the tree chased the same endpoint for over a
+hundred passes::
+
+    172* | ... |  -37.979 |  -70.6 |  -6326.9 |  745 | u_us.g_bank\[7\].u_bank.u_ram/wd_in[41]
+
+The path starts at ``bist_mode``, which the flow's SDC leaves free with an
+input delay of 500 ps, and runs through the collar multiplexers to the SRAM
+data pins. ``scan_en`` to the clock-gate SE pins was the worst endpoint
+before repair (-180.7 ps). Both pins are static and held by case analysis
+in every sign-off mode, so ``flow/post_cts.tcl`` adds a false path from
+them after it reads the SDC again; the registers of the BIST and scan logic
+stay timed. Without the two pins, run 6's tree read +31.2 ps of setup
+slack before any repair, against -180.7 ps with them, and run 7's tree
++52.3 ps.
+
+The tree builder had also treated the core clock's input of the
+register-port clock multiplexer as a sink, with a string of 12 delay
+buffers in front of it. In the shift mode, where ``test_mode`` selects
+``clk`` there, the register-port flops were then clocked at 453 ps, against
+about 190 ps for the core flops at FF, and hold failed by up to 257 ps on
+every path into them. The hook removes the string and joins the
+multiplexer one level above where it began, which left -41 ps on the
+reset input of the register-port synchronizer at FF before repair.
+
+3.9 SRAM clocks and hold repair (runs 7 and 8)
+----------------------------------------------
+
+Few flops are ungated (524 of about 4,300), so the register tree has no
+leaf near most banks: the nearest was 99 um from the west bank of the
+upstream row. Each SRAM clock pin now gets a chain of BUFx12 at most 40 um
+apart, the last beside its pin, fed from the register tree as many levels
+up as the chain has buffers and one more. With one buffer hung on the
+leaves' parent nets, the SRAMs were clocked at 356 to 500 ps at SS against
+about 325 ps for the registers, and with the tap moved up, at 322 to 413 ps.
+
+The hold repair of run 7 stopped on the stock limit of new buffers::
+
+    [INFO RSZ-0046] Found 4991 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 6331 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Of the endpoints below the 20 ps margin at FF, 2,673 were scan inputs,
+1,271 SRAM inputs (the fakeram has a 50 ps hold time) and 1,049 data
+inputs. With the limit doubled (``-max_buffer_percent 40``), run 8 closed
+at +1.1 ps setup and +8.9 ps hold after 9,324 hold buffers, 3.6% of area.
+
+3.10 Run 9 to GDS
+-----------------
+
+Run 9 is built from the committed RTL with the flow as it stands, except
+for the synchronizer buffers of 3.11, which came after its tree. Its tree
+closed at +9.9 ps of setup and +12.8 ps of hold in the flow's own timing,
+with 9,465 hold buffers. Global routing ended without overflow::
+
+    Total          3656326        607335           16.61%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 409543 um
+
+Before its repair the global route read -34.7 ps and -445 ps, and after it
++4.8 ps with no failing endpoint and 397 more hold buffers, so detailed
+routing was started. When this record was written the detailed route was
+in its repair passes (12,274 markers after the first), and the fill, the
+GDS, the hand-off chains and the full sign-off run
+(``signoff run signoff/plcr.toml -j 8 --out build/signoff/full``) were
+queued behind it. Its DRC count, the final figures and the sign-off
+verdict are not in this record yet.
+
+3.11 Shift-mode hold at the core synchronizers
+----------------------------------------------
+
+Timed in the shift mode on run 9's tree, two endpoints missed hold, both
+first stages of synchronizers whose source is a register-port flop::
+
+    u_reg_core.u_flush_req_sync.stage1$_DFF_P_/D  254.42  225.98  -28.44 (VIOLATED)
+    u_reg_core.u_fwd_req_sync.stage1$_DFF_P_/D    255.95  230.37  -25.58 (VIOLATED)
+
+The flow has no hold check on them, since they cross from ``reg_clk``, but
+in the shift mode both sides run on ``clk``. ``flow/post_cts.tcl`` now puts
+four BUFx2 in front of each after the repair. On run 9's tree that gave
++12.2 ps there and left the worst shift-mode hold at +3.4 ps (FF), with
+the functional figures unchanged. Run 9's layout does not have them yet.

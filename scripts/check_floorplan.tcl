@@ -459,8 +459,9 @@ proc next_loads {net} {
       lappend loads $inst
     }
   }
+  # only scan outputs end a chain; other ports hang off the flops' functional fanout
   foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} { lappend loads [$bterm getName] }
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} { lappend loads [$bterm getName] }
   }
   return $loads
 }
@@ -486,7 +487,7 @@ if {$stitched == 0} {
       incr length
       set loads [next_loads [[$last findITerm QN] getNet]]
     }
-    if {$loads ne "scan_out\[$index\]"} {
+    if {[llength $loads] != 1 || [lindex $loads 0] ne "scan_out\[$index\]"} {
       lappend chain_misses "chain $index ends at '$loads' after $length flops"
     } elseif {$last ne "" && [string match {*stage1*} [$last getName]]} {
       lappend chain_misses "chain $index ends on synchronizer stage [$last getName]"

@@ -11,6 +11,18 @@ odb   = "build/flow/results/asap7/plcr/base/6_final.odb"
 gds   = "build/flow/results/asap7/plcr/base/6_final.gds"
 
 # ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+# The flow swaps every flop for SDFH at macro placement and stitches the
+# chains after detailed placement (flow/scan_stitch.tcl). With scan_en low
+# the SI pins are unused and the design is the RTL's.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 [[mode]]
@@ -39,3 +51,26 @@ model = ["model/sram/fakeram_256x128.v"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["model/sram/fakeregfile_64x64.v"]
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+reason = "asynchronous reset pins, each into its own two-stage synchronizer in u_reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.fwd_req", "u_reg_port.flush_req", "u_reg_core.core_done", "u_reg_core.flush_ack", "u_reset.u_core_sync.stage2"]
+reason = "register-port request and completion flags and the core reset state, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.fwd_we", "u_reg_port.fwd_addr", "u_reg_port.fwd_wdata"]
+reason = "request words held while fwd_req is high, taken by the core after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_core.core_rdata", "u_reg_core.core_aborted", "u_reg_core.core_rejected"]
+reason = "read data and status held while core_done is high, taken by the register port after its synchronized done"
