@@ -51,6 +51,7 @@ Run  Stage      RTL             WNS (ps)  TNS (ps)   Hold      Overflow  DRC    
 9    place      a67d49a         +65.0     0          -13.8     n/a       n/a    3,963
 9    cts        a67d49a         +9.6      0          +12.1     n/a       n/a    4,914
 9    grt        a67d49a         +4.8      0          +19.4     0         n/a    4,945
+10   place      a67d49a         +85.7     0          n/a       n/a       n/a    n/a
 ===  =========  ==============  ========  =========  ========  ========  =====  ==========
 
 Run 2 was timed with the functional constraints in the flow. In the BIST
@@ -327,3 +328,21 @@ in the shift mode both sides run on ``clk``. ``flow/post_cts.tcl`` now puts
 four BUFx2 in front of each after the repair. On run 9's tree that gave
 +12.2 ps there and left the worst shift-mode hold at +3.4 ps (FF), with
 the functional figures unchanged. Run 9's layout does not have them yet.
+
+3.12 Refill stages at placement (run 10)
+----------------------------------------
+
+Run 10 placed the restructured refill stages in ``build/flow_pipe2`` with
+four threads in place of eight, so its placement differs from run 9's. All
+56 failing endpoints of run 4 were in the refill stages: ripple adders in
+series in the cycle-8 merge, and the profile register read across the block
+in cycle 7. With carry-save products, local rate copies and a precomputed cap
+sum, the worst refill path is +133.4 ps and the colour stage +156.8 ps. The
+worst path of the block moved to the downstream issue stage, which did not
+change::
+
+    u_ds.u_pipe.stage1_forward_profile[0]    +85.7 ps   (run 10)
+
+The same hazard compare ranged from +53 to +152 ps over four placements, so
+that margin follows placement, not logic.
+

@@ -14,25 +14,28 @@ ordering rules).
 
 ## Status
 
-Not signed off. The RTL, the testbench, the constraints of the three modes
-and the flow through detailed placement are complete at NUM_BANKS = 8. Scan
-stitching, the clock tree, routing and the full sign-off run are the next
-work. Figures below come from commit `634bd1a` unless a row says otherwise.
+Not signed off. The RTL, the testbench (twelve runs), the constraints of the
+three modes and the flow through scan stitching, the clock trees and global
+route are complete at NUM_BANKS = 8. Detailed routing, the GDS and the full
+sign-off run in every mode are the next work; no `signoff run` of the timing,
+layout or deck groups has been made yet. RTL freeze is not declared. Figures
+come from the runs named in the last column (runs/README.rst) and from the
+bench at commit `92aa87e`.
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C | WNS −49.4 ps, TNS −654 ps after placement, ideal clocks (goal for this stage: −50 ps) | runs/README.rst, run 4 |
-| Hold at FF | not judged yet (ideal clocks before the tree) | |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C | WNS +4.8 ps, TNS 0 at global route, flow timing with derates and uncertainty; +9.6 ps after the tree with the `func` SDC | run 9 |
+| Hold at FF | +19.4 ps at global route (flow timing); shift-mode hold −28.4 ps on two synchronizer inputs, fixed in the flow after run 9 | run 9, signoff/pending |
 | One descriptor and one refund per slot per direction | 4.0 cycles per decision, 4.0 cycles per refund | bench run `workload` |
 | Decision latency ≤ 11 cycles, fixed | 10 cycles in every run (spread 0) | bench |
 | BIST of all 20 macros within 8,000 cycles | 5,123 cycles, per-macro results on the register port | bench run `bist` |
 | About 50,000 cells | 25,294 cells at the first synthesis (NUM_BANKS = 8) | runs/README.rst, 3.6 |
-| Outline about 2:1 at 53% starting utilization | die 264.60 × 133.38 µm, core 262.44 × 131.22 µm, 52.6% at the start | flow/config.mk |
-| Macro-pin setup slack ≥ 40 ps in `func` at SS | 191 ps from read data, 342 ps to macro inputs after placement (estimate: abstract SRAM models) | runs/README.rst, run 4 |
-| SLVT ≤ 28% of cells | 9.6% after placement | runs/README.rst, run 4 |
-| Scan: 16 chains within one flop | flops swapped to scan flops; chains not stitched yet | signoff/pending |
-| Static IR ≤ 2% per rail | not run yet | |
-| Signal routing on M1 to M7 | MAX_ROUTING_LAYER = M7 set; not routed yet | |
+| Outline about 2:1 at 53% starting utilization | die 264.60 × 133.38 µm, core 262.44 × 131.22 µm, 53.5% at the start | flow/config.mk, own check `outline` |
+| Macro-pin setup slack ≥ 40 ps in `func` at SS | 355 ps into the macros, 205 ps from read data after the tree (estimate: abstract SRAM models, placement wires) | own check `macro_slack` on run 9's tree |
+| SLVT ≤ 28% of cells | 4.4% | own check `slvt_share`, run 9's tree |
+| Scan: 16 chains within one flop | 16 chains of 267 to 268 flops, shift simulated through every chain | own check `scan_shift`, `make check-floorplan` |
+| Static IR ≤ 2% per rail, every macro in BIST | VDD 1.79%, VSS 1.89% (estimate: macro powers of the requirements, placement wires) | own check `ir_bist`, run 9's tree |
+| Signal routing on M1 to M7 | MAX_ROUTING_LAYER = M7; global route on M1 to M7 with no overflow | run 9 |
 
 NUM_BANKS stays at 8: the cell count hardly follows the bank count (24,561
 to 26,511 cells for 6 to 10 banks), and 9 or 10 banks do not fit a 2:1
@@ -53,7 +56,8 @@ make -j2 ci
 ```
 
 `.ci/run` calls it. It runs `signoff run signoff/plcr.toml --only
-lock,design,bench,coverage,mutants`, the flow through detailed placement,
+lock,design,bench,coverage,mutants`, the flow through detailed placement and
+scan stitching,
 `signoff run --early` on the placed database and `make check-floorplan`,
 which holds the placed design to the floorplan and scan rules. Items still
 open are listed in `signoff/pending`.
@@ -77,7 +81,10 @@ open are listed in `signoff/pending`.
 
 | Target | Does |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | flow stages in build/flow |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages in build/flow |
+| `make scan-chains` | scan chain order for hand-off, traced on the final database |
+| `make own-checks` | the project's own checks (scripts/checks.mk, runs/own_checks.rst) |
+| `make signoff` | the flow to GDS, the full `signoff run` and the own checks |
 | `make check-floorplan` | floorplan and scan rules on the placed database |
 | `make picture-place` | layout picture of the placed block |
 | `make cases` | regenerates tests/cases/*.case from the reference model |
