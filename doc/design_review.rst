@@ -168,5 +168,7 @@ that covers it.
      - A flush handshake follows every register-port reset. The core answers
        it only when no register access is pending or in its pipeline, and no
        request is forwarded until it ends.
-     - testbench run ``reg_reset``, Murphi model
-       ``model/murphi/plcr_messages.m``
+     - testbench runs ``reg_reset`` (fails with the flush bypassed) and
+       ``model_cases`` (cases ``reg_reset_during_restamp`` and
+       ``reg_reset_stale_completion``), Murphi model
+       ``model/murphi/plcr_messages.m`` (run ``no_flush`` fails)

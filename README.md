@@ -24,7 +24,7 @@ bench at commit `92aa87e`.
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C | WNS +4.8 ps, TNS 0 at global route, flow timing with derates and uncertainty; +9.6 ps after the tree with the `func` SDC | run 9 |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C | placed WNS +65.0 ps, TNS 0 (`func` SDC, ideal clocks); WNS +4.8 ps, TNS 0 at global route, flow timing with derates and uncertainty; +9.6 ps after the tree with the `func` SDC | run 9 |
 | Hold at FF | +19.4 ps at global route (flow timing); shift-mode hold −28.4 ps on two synchronizer inputs, fixed in the flow after run 9 | run 9, signoff/pending |
 | One descriptor and one refund per slot per direction | 4.0 cycles per decision, 4.0 cycles per refund | bench run `workload` |
 | Decision latency ≤ 11 cycles, fixed | 10 cycles in every run (spread 0) | bench |
