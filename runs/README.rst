@@ -346,3 +346,19 @@ change::
 The same hazard compare ranged from +53 to +152 ps over four placements, so
 that margin follows placement, not logic.
 
+3.13 Detailed route of run 9 (not finished)
+-------------------------------------------
+
+Detailed routing of run 9 started from its global route (no overflow, 409,543
+um of wire). The first attempt ended with the shell that started it, in its
+second pass::
+
+    [INFO DRT-0199]   Number of violations = 12274.
+        Completing 40% with 9242 violations.
+
+It was restarted from ``5_1_grt.odb`` with ``do-5_2_route`` and stood again
+in its second pass, at the same marker counts, when this record was written.
+No routed database, fill, GDS or full sign-off run exists yet, so the DRC
+column stays empty and the figures of every sign-off group other than the
+function group and the early run are not known.
+
