@@ -8,7 +8,10 @@ FLOW_WORK ?= build/flow
 # command line. DFFHQx4 has no scan twin and is kept out of the netlist.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The ORFS makefile makes some files as side effects of other steps (the
+# floorplan SDC), so its steps run one after another even under make -j;
+# each step uses NUM_CORES threads.
+ORFS = TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        FLOW_HOME=$(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
