@@ -4,6 +4,111 @@
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------
+# Ungated registers against gated ones
+# ------------------------------------------------------------------
+# The tree builder feeds the ungated registers of clk through a string of
+# delay buffers, to meet the registers behind the clock gates. Delay
+# buffers that feed ungated registers only are taken out, the deepest
+# first, while that brings the two groups' mean arrivals (SS) closer. In
+# run 11 the ungated registers came 15.1 ps after the gated ones and one
+# buffer out put them 8.4 ps before; the spread inside each group (about
+# 250 to 420 ps) is what the hold repair below pays for.
+proc clock_source {net} {
+  # the port net at the root and whether a clock gate lies on the way
+  set gated 0
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { return [list [$net getName] $gated] }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gated 1
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [list "" $gated]
+    }
+  }
+}
+
+proc delay_buffers_above {net} {
+  set found {}
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return $found }
+    if {[string match delaybuf_* [$driver getName]]} { lappend found $driver }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc bypass_buffer {buffer} {
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ungated_pins {}
+set gated_pins {}
+set ungated_delays [dict create]
+set gated_delays [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  lassign [clock_source $clock_net] root gated
+  if {$root ne "clk"} continue
+  if {$gated} {
+    lappend gated_pins $pin
+    foreach buffer [delay_buffers_above $clock_net] { dict set gated_delays $buffer 1 }
+  } else {
+    lappend ungated_pins $pin
+    foreach buffer [delay_buffers_above $clock_net] { dict set ungated_delays $buffer [llength [delay_buffers_above [[$buffer findITerm A] getNet]]] }
+  }
+}
+# delay buffers above ungated registers only, the deepest first
+set removable {}
+dict for {buffer depth} $ungated_delays {
+  if {![dict exists $gated_delays $buffer]} { lappend removable [list $buffer $depth] }
+}
+set removable [lmap entry [lsort -integer -decreasing -index 1 $removable] { lindex $entry 0 }]
+
+set gap [expr {[mean_arrival $ungated_pins] - [mean_arrival $gated_pins]}]
+utl::info FLW 946 [format "post_cts: %d ungated and %d gated registers of clk, ungated %.1f ps later, %d delay buffers above the ungated only" \
+  [llength $ungated_pins] [llength $gated_pins] $gap [llength $removable]]
+foreach buffer $removable {
+  set name [$buffer getName]
+  set input_arrival  [get_property [get_pins $name/A] arrival_max_rise]
+  set output_arrival [get_property [get_pins $name/Y] arrival_max_rise]
+  # taking the buffer out saves about its own delay
+  if {$gap < ($output_arrival - $input_arrival) / 2.0} break
+  bypass_buffer $buffer
+  estimate_parasitics -placement
+  set gap [expr {[mean_arrival $ungated_pins] - [mean_arrival $gated_pins]}]
+  utl::info FLW 947 [format "post_cts: %s taken out, ungated registers now %.1f ps later" $name $gap]
+}
+
+# ------------------------------------------------------------------
 # SRAM clocks on the register tree
 # ------------------------------------------------------------------
 # Each SRAM clock pin gets a buffer of its own on the register tree, placed
@@ -184,13 +289,20 @@ report_tns
 # ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
-# Setup at the slow corner, hold at the fast one with HOLD_SLACK_MARGIN.
-# The tree without repair is saved first, so repair alone can be rerun.
-# Every SRAM input needs about 50 ps of hold and every scan link a little,
-# which took the stock limit of 20% new buffers (RSZ-0060 at 6,331), so
-# the limit is doubled.
+# Setup at the slow corner, then hold at the fast one with
+# HOLD_SLACK_MARGIN. The tree without repair is saved first, so repair
+# alone can be rerun. Every SRAM input needs about 50 ps of hold and every
+# scan link a little, which took the stock limit of 20% new buffers
+# (RSZ-0060 at 6,331), so the limit is doubled. Hold repair may use the
+# delay cells HB1xp67 to HB4xp67, which the platform's *xp* pattern bars
+# with the weak cells: they give a hold buffer's delay in fewer cells.
+# They are barred again after it, for the later stages.
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
-repair_timing_helper -max_buffer_percent 40
+repair_timing_helper -setup -max_buffer_percent 40
+set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+unset_dont_use $hold_cells
+repair_timing_helper -hold -max_buffer_percent 40
+set_dont_use $hold_cells
 
 # ------------------------------------------------------------------
 # Synchronizer inputs in shift mode

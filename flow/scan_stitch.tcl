@@ -4,7 +4,8 @@
 # Runs after detailed placement. The flops are cut by x into 16 strips of
 # equal count, and each chain climbs the west half of its strip and comes
 # down the east half, so that both ends lie at the south edge with the scan
-# pins. SDFH has only QN, so every link inverts.
+# pins. SDFH has only QN, so every link inverts. Each chain enters through
+# a buffer and leaves through an AND with scan_en.
 # ORFS sources hooks inside a procedure, so shared names are global.
 set ::block [ord::get_db_block]
 set block $::block
@@ -221,6 +222,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # Stitch
 # ------------------------------------------------------------------
 set ::buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set ::gate_master   [$db findMaster AND2x4_ASAP7_75t_L]
+set scan_enable     [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} { utl::error FLW 935 "scan_stitch: scan_en has no net" }
 
 proc port_buffer {name input output near} {
   set buffer [odb::dbInst_create $::block $::buffer_master $name]
@@ -264,7 +268,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {[llength [$out_net getITerms]]} {
     utl::error FLW 933 "scan_stitch: scan_out\[$chain\] is still driven"
   }
-  port_buffer "scan_out${chain}_buffer" $previous $out_net [centre [lindex $members end]]
+  # The last QN reaches scan_out through an AND with scan_en, so that
+  # scan_out is low outside shift: chains end on flops that no reset
+  # clears, and scan_out is then known after reset and still in func.
+  set gate [odb::dbInst_create $block $::gate_master "scan_out${chain}_gate"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $out_net
+  lassign [centre [lindex $members end]] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   lappend lengths [llength $members]
 }
 

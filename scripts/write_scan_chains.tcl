@@ -15,7 +15,8 @@ read_db $::env(PLCR_ODB)
 set block [ord::get_db_block]
 
 # Scan loads of a net: SI pins and scan_out ports, reached through buffers
-# and inverters of the scan path. Each entry carries its inversion count.
+# and inverters of the scan path and through the AND with scan_en that
+# ends each chain (its A input). Each entry carries its inversion count.
 proc scan_loads {net inversions} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -24,7 +25,7 @@ proc scan_loads {net inversions} {
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend loads [list $inst $inversions]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|HB)} $master] || ([string match scan_out*_gate [$inst getName]] && [[$iterm getMTerm] getName] eq "A")} {
       set output [$inst findITerm Y]
       if {[$output getNet] eq "NULL"} continue
       set step [string match INV* $master]

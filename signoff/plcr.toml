@@ -55,6 +55,15 @@ model = ["model/sram/fakeregfile_64x64.v"]
 # ------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------
+# In shift mode test_mode takes both reset pins past their synchronizers
+# (the tester drives them as static data), so the reset scheme holds in
+# func and bist only.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "test_mode selects the raw reset pins past the synchronizers in shift mode; the tester holds them static while it shifts"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
