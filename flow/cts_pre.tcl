@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# cts_pre.tcl  SRAM clock pins taken off before the tree
+# cts_pre.tcl  Netlist changes ahead of the clock tree
 # ------------------------------------------------------------------
 # The tree builder gives macros a tree of their own and clocks them well
 # before the registers. The SRAM clock pins therefore leave their nets here
@@ -18,3 +18,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 941 "cts_pre: [llength $::sram_clock_pins] SRAM clock pins off the tree"
+
+# ------------------------------------------------------------------
+# test_mode nets
+# ------------------------------------------------------------------
+# The flow holds test_mode at 0 by case analysis, and the stock repair
+# skips nets held constant, so in run 11 test_mode and its inverter drove
+# about 930 pins unbuffered (11.3 ns of slew at sign-off). They are
+# repaired here with the pin free.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]

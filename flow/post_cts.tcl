@@ -305,22 +305,29 @@ repair_timing_helper -hold -max_buffer_percent 40
 set_dont_use $hold_cells
 
 # ------------------------------------------------------------------
-# Synchronizer inputs in shift mode
+# Shift mode
 # ------------------------------------------------------------------
-# The request flags from the register port reach the core synchronizers
-# with no hold check in the flow, as in the func and bist modes, but the
-# shift mode clocks both sides from clk and times them. Four BUFx2 in front
-# of each first stage keep them clear there.
-set index 0
-foreach pin [get_pins -of_objects [get_cells {u_reg_core.u_*_sync.stage1*}] -filter "name == D"] {
-  set name [get_full_name $pin]
-  for {set step 0} {$step < 4} {incr step} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $name] \
-      -buffer_name "shift_hold_${index}_$step" -net_name "shift_hold_net_${index}_$step"
-  }
-  incr index
-  utl::info FLW 945 "post_cts: four buffers ahead of $name"
-}
+# The flow holds test_mode at 0, so it never times the register-port flops
+# on clk, as the clock mux puts them in shift mode, nor scan_in into the
+# chain heads there. In run 11 that left 84 hold misses in shift at
+# sign-off (scan_in into u_reg_port, -117.8 ps at SS; core_rdata into
+# reg_rdata, -86.0 ps). Hold is repaired once more with test_mode and
+# scan_en at 1, then the flow's case analysis is put back. OpenSTA passes
+# no clock edge through an ICG whose SE is held at 1, which test_mode does
+# here, so the SE pins are held at 0 for this repair: the gates' clock
+# delay is the same, and the registers behind them stay timed.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+set gate_test_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
+set_case_analysis 0 $gate_test_pins
+report_worst_slack -min
+unset_dont_use $hold_cells
+repair_timing_helper -hold -max_buffer_percent 40
+set_dont_use $hold_cells
+report_worst_slack -min
+unset_case_analysis $gate_test_pins
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 check_placement -verbose
 

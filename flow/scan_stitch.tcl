@@ -5,7 +5,7 @@
 # equal count, and each chain climbs the west half of its strip and comes
 # down the east half, so that both ends lie at the south edge with the scan
 # pins. SDFH has only QN, so every link inverts. Each chain enters through
-# a buffer and leaves through an AND with scan_en.
+# a buffer and leaves through an AND with scan_en and a buffer.
 # ORFS sources hooks inside a procedure, so shared names are global.
 set ::block [ord::get_db_block]
 set block $::block
@@ -268,16 +268,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {[llength [$out_net getITerms]]} {
     utl::error FLW 933 "scan_stitch: scan_out\[$chain\] is still driven"
   }
-  # The last QN reaches scan_out through an AND with scan_en, so that
-  # scan_out is low outside shift: chains end on flops that no reset
-  # clears, and scan_out is then known after reset and still in func.
+  # The last QN reaches scan_out through an AND with scan_en and a port
+  # buffer, so that scan_out is low outside shift: chains end on flops that
+  # no reset clears, and scan_out is then known after reset and still in
+  # func.
   set gate [odb::dbInst_create $block $::gate_master "scan_out${chain}_gate"]
+  set gated_net [odb::dbNet_create $block "scan_chain${chain}_tail"]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_enable
-  [$gate findITerm Y] connect $out_net
+  [$gate findITerm Y] connect $gated_net
   lassign [centre [lindex $members end]] x y
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
+  port_buffer "scan_out${chain}_buffer" $gated_net $out_net [list $x $y]
   lappend lengths [llength $members]
 }
 
