@@ -29,6 +29,7 @@ early: place
 # ------------------------------------------------------------------
 signoff: finish
 	$(SIGNOFF) run $(CONFIG) -j 8 --out build/signoff/full; status=$$?; \
+	$(MAKE) --no-print-directory scan-chains || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # ------------------------------------------------------------------

@@ -52,7 +52,20 @@ Run  Stage      RTL             WNS (ps)  TNS (ps)   Hold      Overflow  DRC    
 9    cts        a67d49a         +9.6      0          +12.1     n/a       n/a    4,914
 9    grt        a67d49a         +4.8      0          +19.4     0         n/a    4,945
 10   place      a67d49a         +85.7     0          n/a       n/a       n/a    n/a
+11   cts        a67d49a         +15.3     0          +11.1     n/a       n/a    n/a
+11   grt        a67d49a         +0.1      0          +19.8     0         n/a    n/a
+11   route      a67d49a         n/a       n/a        n/a       n/a       0      n/a
+11   sign-off   a67d49a         +3.3      0          -117.8    n/a       0      4,470
+12   cts        a67d49a         -6.7      n/a        +11.1     n/a       n/a    n/a
+12   grt        a67d49a         +0.9      0          +13.5     0         n/a    n/a
 ===  =========  ==============  ========  =========  ========  ========  =====  ==========
+
+Runs 11 and 12 give the flow's own figures up to global route (the tree's
+after its repair), and run 11's sign-off row gives the worst setup and hold
+over every mode and corner from ``signoff run`` (3.16), with the cell area
+of its final database. Run 11 was built by ``make signoff`` in a clean
+clone of commit ``b85eb70``; run 12 starts from run 11's resized placement
+with the flow of commit ``882cccd`` (3.17).
 
 Run 2 was timed with the functional constraints in the flow. In the BIST
 mode its worst slack was -2,467 ps and in the shift mode -1,181 ps (see
@@ -346,19 +359,149 @@ change::
 The same hazard compare ranged from +53 to +152 ps over four placements, so
 that margin follows placement, not logic.
 
-3.13 Detailed route of run 9 (not finished)
--------------------------------------------
+3.13 Detailed route of run 9 (abandoned)
+----------------------------------------
 
 Detailed routing of run 9 started from its global route (no overflow, 409,543
-um of wire). The first attempt ended with the shell that started it, in its
-second pass::
+um of wire) and ended twice with the shell that started it, each time in
+its second pass::
 
     [INFO DRT-0199]   Number of violations = 12274.
         Completing 40% with 9242 violations.
 
-It was restarted from ``5_1_grt.odb`` with ``do-5_2_route`` and stood again
-in its second pass, at the same marker counts, when this record was written.
-No routed database, fill, GDS or full sign-off run exists yet, so the DRC
-column stays empty and the figures of every sign-off group other than the
-function group and the early run are not known.
+Run 9 was not routed again: its tree and its 9,465 hold buffers were
+superseded by run 11 (3.14), and its fill, GDS and sign-off never ran.
 
+3.14 Hold repair after the tree (run 11)
+----------------------------------------
+
+Run 9 needed 9,465 hold buffers (3.7% of area) at the tree, and its first
+detailed-route pass left 12,274 markers. Before its repair, the tree read
+-129.3 ps of hold at FF over 4,646 endpoints. The arrivals at the
+registers of ``clk`` spread from about 250 to 420 ps at SS (report_clock_latency
+on ``4_1_cts_tree.odb``)::
+
+     249.85         network latency u_ds.u_pipe.u_color_debit.result_word[7]$_DFF_P_/CLK
+             420.66 network latency u_ds.u_refund_queue.ram_read_addr[3]$_SDFFE_PP0P_/CLK
+
+Two causes were found. The tree builder feeds the 524 ungated registers
+through a string of three BUFx24 delay buffers, and the platform's ``*xp*``
+pattern in DONT_USE_CELLS bars the HB1xp67 to HB4xp67 delay cells along
+with the weak cells, so every hold fix was built from BUFx2. The delay
+buffers proved a small part: ``-delay_buffer_derate 0`` left the tree
+unchanged (the same 278.46 ps setup skew), and the groups' mean arrivals
+were only 15.1 ps apart. ``post_cts.tcl`` now takes out such buffers while
+that brings the means closer (one was taken, to -8.4 ps), repairs setup
+first and then hold with the HB cells allowed, and bars them again for
+the later stages.
+
+The following table compares the two runs at the tree (flow timing,
+``plcr_flow.sdc``, slow and fast corners).
+
+=============================  ===========  ===========
+Figure                         Run 9        Run 11
+=============================  ===========  ===========
+Hold before repair (ps)        -129.3       -107.7
+Endpoints below hold margin    4,646        4,466
+Hold cells inserted            9,465        850
+Area added by hold repair      +3.7%        +2.0%
+Setup after repair (ps)        +9.9         +15.3
+Hold after repair (ps)         +12.8        +11.1
+Global route wire (um)         409,543      385,207
+=============================  ===========  ===========
+
+The spread inside each group is left as the tree builder made it; its
+causes have not been traced yet.
+
+3.15 Scan outputs after reset (run 11)
+--------------------------------------
+
+The four-state reset simulation (own check ``reset_x``) found every
+``scan_out`` unknown after reset on run 9's netlist: each chain ended on a
+pipeline data flop that no reset clears. Ending each chain on a reset flop
+instead does not work at this floorplan, since three of the sixteen
+placement strips (the bank field at x = 106 to 150 um) hold no ungated
+flop with a synchronous reset. ``scan_stitch.tcl`` now drives each
+``scan_out`` from an AND2x4 of the last QN and ``scan_en``, so the outputs
+are low outside shift. On run 11's netlist after the tree, ``reset_x``
+passes in the func and bist modes, ``scan_shift`` shifts through all 16
+chains, and the chain writer traces each chain through its gate.
+
+3.16 Full sign-off of run 11
+----------------------------
+
+``make signoff`` in a clean clone of commit ``b85eb70`` built run 11 from
+synthesis to GDS and ran ``signoff run signoff/plcr.toml -j 8`` and the
+own checks, in 133 minutes on 8 threads (detailed routing 74 of them).
+Detailed routing converged in seven passes (11,685, 1,613, 1,211, 51, 2,
+2 and 0 violations)::
+
+    [INFO DRT-0199]   Number of violations = 0.
+
+The verdict and the failing items, in the tool's own words::
+
+    FAIL  electrical   9 of 19 items passed, 218 s
+            fail slew/func/SS: 933 pins over; worst _29138_/D 11.29 ns (at most 0.32), _29128_/D 11.29 ns (at most 0.32)
+            fail port_buffers: 16 ports meet logic with no buffer or pad between: scan_out[0], scan_out[10], ...
+    OPEN  slack        51 of 54 items passed, 220 s
+            fail hold/shift/SS: -0.11779 ns (at least 0), scan_in[11] to u_reg_port.fwd_wdata[15]$_DFF_P_/SI; 84 of 9800 endpoints miss, by 3.561 ns in all
+            fail hold/shift/FF: -0.06462 ns (at least 0), scan_in[11] to u_reg_port.fwd_wdata[15]$_DFF_P_/SI; 88 of 9800 endpoints miss, by 2.298 ns in all
+    FAIL  clocks       16 of 21 items passed, 596 s
+            fail port_skew/func/SS/clk: 0.056777 ns (at most 0.05), u_us.u_desc_in.handle[8]$_DFF_P_/CLK at 0.329, mean 0.2722; 124 of 221 port registers over
+            fail slew/func/TT: 74.911 ps (at most 60), u_ds.u_pipe.u_refill.stage6_committed_triple[21]$_DFF_P_/CLK; 17 of 4285 pins over
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for plcr: run once with --record, and commit it
+    SIGNOFF FAIL plcr (not signed off): 24 passed; failed: clocks, electrical, record; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The electrical slew items failed in every mode at every corner, port
+skew in func and bist at SS, and the clock slew in every mode at TT only. Every other group passed: placement,
+size, structure, grid, design, equiv, crossings, lvs, parasitics, corners,
+power, exceptions, constrained, sdc, macros, ir, routing, rtl, bench,
+coverage, gatesim (24 items), drc (3 items, on 76 of 378 windows) and
+mutants. The run's figures::
+
+    figures: synth_cells=24678 die_area_um2=35292 core_area_um2=34437 cell_area_um2=4469.6
+             wire_length_um=3.3008e+05 power_mw=108.88 period_ns=1 setup_slack_ns=0.003325
+             hold_slack_ns=-0.11779 timed_endpoints=30400 latency_spread_cycles=0
+
+The causes, read from the reports:
+
+- ``electrical/slew``: ``_29138_/D`` is on ``_06988_``, the output of one
+  INVx1 of ``test_mode`` with 540 loads. The flow holds ``test_mode`` at
+  0 by case analysis, and the stock repair skips nets held constant, so
+  neither it nor the port's own net was ever buffered.
+- ``electrical/port_buffers``: the AND gate of 3.15 drove ``scan_out``
+  directly.
+- ``slack/hold/shift``: in shift mode the register-port flops run on
+  ``clk`` through the clock mux and two levels of the register-port tree,
+  about 170 ps after the core flops at SS (0.4215 ns at
+  ``u_reg_port.fwd_wdata[15]``). The flow times ``test_mode`` at 0, so it
+  never saw ``scan_in`` or ``core_rdata`` into those flops. Held at 1 in
+  the flow, the mode still hid them: OpenSTA passes no clock edge through
+  an ICG whose SE is held at 1, and ``test_mode`` holds every SE at 1.
+- ``clocks/port_skew``: all 190 port registers of ``clk`` lie in the late
+  part of the arrivals, 307 to 329 ps against a mean of 272 ps over all
+  4,182 registers (the ``sink`` lines of ``timing/func/SS/sta.tsv``). The
+  flow's estimate put the ungated registers 8.4 ps before the gated ones
+  after its trim (3.14); routed and extracted, the register tree behind
+  the ungated registers came out about 50 ps later than that. Not fixed.
+- ``clocks/slew``: 17 clock pins of the refill stage-6 registers over 60
+  ps at TT, behind one leaf. Not traced yet.
+- ``record``: no ``runs/signoff.csv`` yet.
+
+The own checks ran on the same database after the sign-off run. All
+passed (runs/own_checks.rst, section 2).
+
+3.17 Run 12
+-----------
+
+Run 12 takes run 11's resized placement (``3_4_place_resized.odb``, the
+same netlist) through the flow of commit ``882cccd``, which answers the
+first three causes of 3.16. ``cts_pre.tcl`` repairs the nets of
+``test_mode`` with the pin free (one net over its limits, nine buffers),
+``post_cts.tcl`` repairs hold a second time with ``test_mode`` and
+``scan_en`` at 1 and the ICG SE pins held at 0 (76 hold cells, from
+-68.6 ps to +20.0 ps in the flow's estimate), and ``scan_stitch.tcl``
+puts a port buffer behind each AND gate. The shift repair cost setup in
+the flow's timing (-6.7 ps after the tree); the repair at global route
+brought it back to +0.9 ps with no overflow.

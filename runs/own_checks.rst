@@ -62,65 +62,56 @@ the project's own model, and the SRAMs are the project's overwrite models.
 2. Results
 ==========
 
-The checks were run on two databases of the current flow: a placed one,
-whose scan chains are stitched in placement, and the clock tree database
-(``4_cts.odb``) of a later placement. The routed and final databases did
-not exist. ``outline`` reads the floorplan and the final or placed
-database, so it ran on the placed one only.
+The checks ran on the final database of run 11 (``6_final.odb`` and
+``6_final.v``), built by ``make signoff`` in a clean clone of commit
+``b85eb70``, after its sign-off run (runs/README.rst, 3.16). Every check
+passed.
 
-===========  ===============================================  ===============================================
-Key          Placed (``3_place.odb``)                          Clock tree (``4_cts.odb``)
-===========  ===============================================  ===============================================
-scan_shift   PASS: 16 chains of 270 to 271 flops, 4,331       PASS: 16 chains of 267 to 268 flops, 4,283
-             scan flops                                       scan flops
-reset_x      MISS: ``scan_out[15:0]`` unknown in all 415      MISS: the same
-             samples of the laid-out netlist, both modes
-macro_slack  PASS: 371 ps to SRAM inputs, 196 ps from read    PASS: 355 ps and 205 ps (estimate)
-             data, ideal clocks (estimate)
-slvt_share   PASS: 1,594 of 25,273 cells, 6.3%                PASS: 1,562 of 35,363 cells, 4.4%
-ir_bist      PASS: 42.5 mW, VDD 1.79%, VSS 1.87% (estimate)   PASS: 45.4 mW, VDD 1.79%, VSS 1.89% (estimate)
-outline      PASS: core as CORE_AREA, aspect 2.00, starting   not run
-             utilization 53.5%
-port_skew    MISS: no clock tree                              PASS: a record, see below
-===========  ===============================================  ===============================================
+===========  ================================================================
+Key          Run 11, final database
+===========  ================================================================
+scan_shift   PASS: 16 chains of 267 to 268 flops, all 4,285 scan flops
+             shifted, chains 13 to 15 inverting
+reset_x      PASS: 9 control outputs known in all 415 samples, RTL,
+             synthesized and laid-out netlists, func and bist modes
+macro_slack  PASS: 323.0 ps to SRAM inputs, 227.1 ps from read data, wires
+             estimated from placement (estimate)
+slvt_share   PASS: 1,616 of 29,861 cells, 5.4%
+ir_bist      PASS: 44.7 mW, VDD 12.50 mV (1.79%), VSS 13.10 mV (1.87%)
+             (estimate)
+outline      PASS: core as CORE_AREA, 262.44 x 131.22 um, aspect 2.00,
+             starting utilization 53.4%
+port_skew    PASS: a record, see below
+===========  ================================================================
 
-The RTL and the synthesized netlist keep all 9 control outputs known in
-both modes, because the RTL ties ``scan_out`` low. Once the chains are
-stitched, each ``scan_out`` pin follows the last flop of its chain, and
-every chain ends on a pipeline data register without a reset
-(``u_ds.u_pipe.u_refill.refilled_excess[16]``,
-``u_ds.u_refund_queue.subscriber_q[6]`` and others). ``scan_out`` then
-stays unknown after reset in functional mode. Ending each chain on a
-register with a reset, or gating ``scan_out`` with ``scan_en``, would
-clear it.
+The worst IR drop is at the two refund RAMs on the east edge. The power
+of 44.7 mW is 7.5 mW of cells and 37.2 mW of SRAMs. The outline check
+also notes 87.3% for the final database, whose cell area counts the
+filler cells.
 
-The worst IR drop is at the two refund RAMs on the east edge
-(``u_ds.u_refund_ram.u_ram`` at 0.6875 V), not at the logic. In
-``4_cts.odb`` the tree and hold buffers (9,326 cells) still had open
-supply pins. The check joins them to the rails in memory with
-``global_connect`` before the analysis, so that their current counts.
-The power of 45.4 mW is 8.2 mW of cells and 37.2 mW of SRAMs.
-
-The clock tree database gave the clock arrivals below at SS. The
-register-port interfaces are on ``reg_clk`` behind the clock multiplexer
-and are left out of the core-clock total.
+The final database gave the clock arrivals below at SS, with wires
+estimated from placement. The register-port interfaces are on ``reg_clk``
+behind the clock multiplexer and are left out of the core-clock total.
+Sign-off's port-skew item, which measures the same registers against the
+mean arrival of all registers with extracted wires, failed on this
+database (runs/README.rst, 3.16).
 
 =========================  =========  ==================  ===========  =========
 Interface                  Registers  Insertion (ps)      Mean (ps)    Skew (ps)
 =========================  =========  ==================  ===========  =========
-Upstream descriptors       45         393.6 to 410.7      405.7        17.1
-Downstream descriptors     45         393.6 to 410.6      403.3        17.1
-Upstream decisions         19         377.3 to 391.4      385.9        14.1
-Downstream decisions       19         398.0 to 398.6      398.2        0.7
-Slot reference             1          397.4               397.4        0.0
-Upstream refunds           28         384.9 to 385.6      385.3        0.7
-Downstream refunds         28         398.2 to 398.8      398.5        0.6
-Refund ready               2          391.1 to 391.3      391.2        0.2
-Register port requests     59         176.4 to 280.0      257.8        103.6
-Register port answers      33         203.9 to 267.4      265.1        63.5
-BIST start                 1          398.9               398.9        0.0
-BIST status                2          388.8 to 396.6      392.7        7.7
-All core-clock ports       190        377.3 to 410.7      398.0        33.4
+Upstream descriptors       45         367.0 to 388.7      385.6        21.6
+Downstream descriptors     45         366.8 to 386.5      382.3        19.6
+Upstream decisions         19         382.6 to 386.8      384.0        4.2
+Downstream decisions       19         394.3 to 396.1      395.1        1.8
+Slot reference             1          368.6               368.6        0.0
+Upstream refunds           28         383.7 to 392.1      388.3        8.4
+Downstream refunds         28         394.1 to 394.7      394.4        0.5
+Refund ready               2          389.2 to 389.3      389.3        0.1
+Register port requests     60         150.9 to 242.4      225.1        91.4
+Register port answers      33         178.4 to 239.7      237.6        61.3
+BIST start                 1          376.5               376.5        0.0
+BIST status                2          369.9 to 386.9      378.4        17.0
+All core-clock ports       190        366.8 to 396.1      387.1        29.2
 =========================  =========  ==================  ===========  =========
 
 3. Bad inputs
@@ -155,9 +146,9 @@ port_skew_unclocked.txt             clock pins of the upstream descriptor       
 =================================
 
 The SRAM timing views are abstract and typical only, so the macro slack
-is an estimate. The placed figures use ideal clocks, and every figure
-uses wires estimated from placement. No sign-off SPEF existed, so none
-was read.
+is an estimate. Every figure uses wires estimated from placement: the
+checks read a sign-off SPEF only when it is newer than the database, and
+they found none in run 11.
 
 The IR figures are estimates. The SRAM powers are the specification's
 (1.8, 3.0 and 1.2 mW), given to PSM by ``set_pdnsim_inst_power``, which
@@ -168,7 +159,6 @@ placement. The feed points are where chip M8 straps every 20 um would
 cross the M7 straps (VDD at y = 10, 30, ... um, VSS at y = 20, 40, ... um).
 The drop of the chip grid above M7 is not included.
 
-Port skew was measured at SS only. The chain order file is compared with
-the simulated chains once ``6_final.v`` and ``scan_chains.txt`` exist.
-The routed and final databases were not checked, because the flow had
-not produced them.
+Port skew was measured at SS only. In run 11 ``make signoff`` did not yet
+write the hand-off chain order before the own checks, so the chain order
+file was not compared with the simulated chains; it does now.

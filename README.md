@@ -10,32 +10,48 @@ port, March C− memory BIST and full scan. It is specified in
 `doc/plan.rst` (datasheet) and `doc/interface.rst` (ports, registers and
 ordering rules).
 
-![Placed layout](doc/images/plcr_placed.png)
+![Routed layout of run 11](doc/images/plcr_routed.png)
 
 ## Status
 
-Not signed off. The RTL, the testbench (twelve runs), the constraints of the
-three modes and the flow through scan stitching, the clock trees and global
-route are complete at NUM_BANKS = 8. Detailed routing, the GDS and the full
-sign-off run in every mode are the next work; no `signoff run` of the timing,
-layout or deck groups has been made yet. RTL freeze is not declared. Figures
-come from the runs named in the last column (runs/README.rst) and from the
-bench at commit `92aa87e`.
+Not signed off. The block has been built from RTL to a routed GDS, and the
+full sign-off run in every mode (`func`, `bist`, `shift`) has been made on
+it: run 11, built by `make signoff` in a clean clone of commit `b85eb70`,
+ended `SIGNOFF FAIL` with 24 groups passed (runs/README.rst, 3.16). Its
+misses stand in `signoff/pending`: the unbuffered `test_mode` nets, the
+unbuffered `scan_out` ports and the shift-mode hold at the register port,
+which the flow fixes from commit `882cccd` (run 12), and the port-register
+skew and a clock slew at TT, which are not fixed. The own checks all
+passed on run 11's final database (runs/own_checks.rst). Figures come from
+the runs named in the last column and from the bench at commit `92aa87e`.
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C | placed WNS +65.0 ps, TNS 0 (`func` SDC, ideal clocks); WNS +4.8 ps, TNS 0 at global route, flow timing with derates and uncertainty; +9.6 ps after the tree with the `func` SDC | run 9 |
-| Hold at FF | +19.4 ps at global route (flow timing); shift-mode hold −28.4 ps on two synchronizer inputs, fixed in the flow after run 9 | run 9, signoff/pending |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C | worst setup slack +3.3 ps over every mode and corner, extracted | run 11, sign-off |
+| Hold at FF (every mode) | `func` and `bist` met; `shift` −117.8 ps at SS, −64.6 ps at FF (84 to 88 endpoints) | run 11, sign-off |
+| Clock skew at the port registers ≤ 50 ps | 56.8 ps at SS, 124 of 221 registers over | run 11, sign-off |
 | One descriptor and one refund per slot per direction | 4.0 cycles per decision, 4.0 cycles per refund | bench run `workload` |
 | Decision latency ≤ 11 cycles, fixed | 10 cycles in every run (spread 0) | bench |
 | BIST of all 20 macros within 8,000 cycles | 5,123 cycles, per-macro results on the register port | bench run `bist` |
-| About 50,000 cells | 25,294 cells at the first synthesis (NUM_BANKS = 8) | runs/README.rst, 3.6 |
-| Outline about 2:1 at 53% starting utilization | die 264.60 × 133.38 µm, core 262.44 × 131.22 µm, 53.5% at the start | flow/config.mk, own check `outline` |
-| Macro-pin setup slack ≥ 40 ps in `func` at SS | 355 ps into the macros, 205 ps from read data after the tree (estimate: abstract SRAM models, placement wires) | own check `macro_slack` on run 9's tree |
-| SLVT ≤ 28% of cells | 4.4% | own check `slvt_share`, run 9's tree |
-| Scan: 16 chains within one flop | 16 chains of 267 to 268 flops, shift simulated through every chain | own check `scan_shift`, `make check-floorplan` |
-| Static IR ≤ 2% per rail, every macro in BIST | VDD 1.79%, VSS 1.89% (estimate: macro powers of the requirements, placement wires) | own check `ir_bist`, run 9's tree |
-| Signal routing on M1 to M7 | MAX_ROUTING_LAYER = M7; global route on M1 to M7 with no overflow | run 9 |
+| About 50,000 cells | 24,678 cells synthesized, 29,861 in the final database | run 11 |
+| Outline about 2:1 at 53% starting utilization | die 264.60 × 133.38 µm (35,292 µm²), core 262.44 × 131.22 µm (34,437 µm²), 53.4% at the start | run 11, own check `outline` |
+| Macro-pin setup slack ≥ 40 ps in `func` at SS | 323.0 ps into the macros, 227.1 ps from read data (estimate: abstract SRAM models, placement wires) | own check `macro_slack`, run 11 |
+| SLVT ≤ 28% of cells | 5.4% | own check `slvt_share`, run 11 |
+| Scan: 16 chains within one flop | 16 chains of 267 to 268 flops, shift simulated through every chain | own check `scan_shift`, run 11 |
+| Static IR ≤ 2% per rail, every macro in BIST | VDD 1.79%, VSS 1.87% (estimate: macro powers of the requirements) | own check `ir_bist`, run 11 |
+| Signal routing on M1 to M7, DRC clean | routed on M2 to M7, 0 router violations, sign-off DRC passed | run 11 |
+| Power | 108.9 mW (sign-off's `power` group) | run 11 |
+
+## RTL freeze and outline
+
+The RTL is frozen at commit `a67d49a` (the restructured refill stages);
+nothing under `rtl/` has changed since. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit and in
+`runs/`. The outline follows from the first synthesis at NUM_BANKS = 8
+(runs/README.rst, 3.2): 3,139 µm² of cells, 303 µm² for the scan swap,
+154 µm² of taps and 14,513 µm² of SRAMs come to 18,109 µm², which at 53%
+asks for 34,168 µm²; the bank rows set the width. The core is 262.44 ×
+131.22 µm and the die 264.60 × 133.38 µm, with die_area_um2 = 35,292.
 
 NUM_BANKS stays at 8: the cell count hardly follows the bank count (24,561
 to 26,511 cells for 6 to 10 banks), and 9 or 10 banks do not fit a 2:1
@@ -67,7 +83,7 @@ open are listed in `signoff/pending`.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, top module `plcr` |
-| tb/ | self-checking testbench (eleven runs) |
+| tb/ | self-checking testbench (twelve runs) |
 | model/ | Python reference model, Murphi models, SRAM and clock-gate simulation models |
 | constraints/ | SDC of the modes `func`, `bist` and `shift`, and the flow's merged SDC |
 | flow/ | ORFS settings and the floorplan, pin, power-grid, scan and clock hooks |
@@ -84,7 +100,8 @@ open are listed in `signoff/pending`.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages in build/flow |
 | `make scan-chains` | scan chain order for hand-off, traced on the final database |
 | `make own-checks` | the project's own checks (scripts/checks.mk, runs/own_checks.rst) |
-| `make signoff` | the flow to GDS, the full `signoff run` and the own checks |
+| `make signoff` | the flow to GDS, the full `signoff run`, the scan chain order and the own checks (133 minutes on 8 threads in run 11) |
+| `make picture-route` | layout picture of the routed block |
 | `make check-floorplan` | floorplan and scan rules on the placed database |
 | `make picture-place` | layout picture of the placed block |
 | `make cases` | regenerates tests/cases/*.case from the reference model |
