@@ -444,14 +444,16 @@ if {[llength $plain]} {
 }
 
 # Follow each chain from scan_in[i] through buffers and inverters to SI
-# pins, and from each flop's QN onwards, until scan_out[i].
+# pins, and from each flop's QN onwards, until scan_out[i]. The last QN
+# reaches scan_out through the A input of an AND gate with scan_en.
 proc next_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|HB)} $master]} {
+    set chain_gate [expr {[string match scan_out*_gate [$inst getName]] && [[$iterm getMTerm] getName] eq "A"}]
+    if {[regexp {^(BUF|INV|HB)} $master] || $chain_gate} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend loads {*}[next_loads [$out getNet]] }
       }
