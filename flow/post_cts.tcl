@@ -4,15 +4,14 @@
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------
-# Ungated registers against gated ones
+# Port registers against the mean arrival
 # ------------------------------------------------------------------
 # The tree builder feeds the ungated registers of clk through a string of
-# delay buffers, to meet the registers behind the clock gates. Delay
-# buffers that feed ungated registers only are taken out, the deepest
-# first, while that brings the two groups' mean arrivals (SS) closer. In
-# run 11 the ungated registers came 15.1 ps after the gated ones and one
-# buffer out put them 8.4 ps before; the spread inside each group (about
-# 250 to 420 ps) is what the hold repair below pays for.
+# delay buffers, to meet the registers behind the clock gates. The ports'
+# budgets count from the mean arrival of all registers, and the port
+# registers are ungated, so delay buffers that feed ungated registers only
+# are taken out, the deepest first, while that brings the port registers
+# closer to a target before that mean.
 proc clock_source {net} {
   # the port net at the root and whether a clock gate lies on the way
   set gated 0
@@ -93,19 +92,39 @@ dict for {buffer depth} $ungated_delays {
 }
 set removable [lmap entry [lsort -integer -decreasing -index 1 $removable] { lindex $entry 0 }]
 
-set gap [expr {[mean_arrival $ungated_pins] - [mean_arrival $gated_pins]}]
-utl::info FLW 946 [format "post_cts: %d ungated and %d gated registers of clk, ungated %.1f ps later, %d delay buffers above the ungated only" \
-  [llength $ungated_pins] [llength $gated_pins] $gap [llength $removable]]
+# Registers on the paths of the core ports, whose budgets count from the
+# mean arrival of all registers
+set core_ports [get_ports {us_desc_* ds_desc_* us_rfd_* ds_rfd_* us_dec_* ds_dec_* slot_start bist_start bist_done bist_fail}]
+set port_pins [dict create]
+foreach side {-from -to} end_field {endpoint startpoint} {
+  foreach path [find_timing_paths $side $core_ports -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path $end_field]
+    if {[get_property $pin is_port]} continue
+    set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
+    if {[llength $clock_pin] == 1} { dict set port_pins [get_full_name $clock_pin] $clock_pin }
+  }
+}
+set port_pins [dict values $port_pins]
+set all_pins [concat $ungated_pins $gated_pins]
+
+# Routed and extracted, run 11's port registers came 51 ps after the mean
+# of all registers at sign-off, where this estimate put them 1 ps before
+# it. The target leaves them about 20 ps after it once routed; aiming at
+# the whole difference took every delay buffer out and cost 17 ps of setup.
+set port_offset_target -32.0
+set gap [expr {[mean_arrival $port_pins] - [mean_arrival $all_pins]}]
+utl::info FLW 946 [format "post_cts: %d port registers of clk %.1f ps after the mean of %d, %d delay buffers above the ungated registers only" \
+  [llength $port_pins] $gap [llength $all_pins] [llength $removable]]
 foreach buffer $removable {
   set name [$buffer getName]
   set input_arrival  [get_property [get_pins $name/A] arrival_max_rise]
   set output_arrival [get_property [get_pins $name/Y] arrival_max_rise]
   # taking the buffer out saves about its own delay
-  if {$gap < ($output_arrival - $input_arrival) / 2.0} break
+  if {$gap - $port_offset_target < ($output_arrival - $input_arrival) / 2.0} break
   bypass_buffer $buffer
   estimate_parasitics -placement
-  set gap [expr {[mean_arrival $ungated_pins] - [mean_arrival $gated_pins]}]
-  utl::info FLW 947 [format "post_cts: %s taken out, ungated registers now %.1f ps later" $name $gap]
+  set gap [expr {[mean_arrival $port_pins] - [mean_arrival $all_pins]}]
+  utl::info FLW 947 [format "post_cts: %s taken out, port registers now %.1f ps after the mean" $name $gap]
 }
 
 # ------------------------------------------------------------------

@@ -58,6 +58,8 @@ Run  Stage      RTL             WNS (ps)  TNS (ps)   Hold      Overflow  DRC    
 11   sign-off   a67d49a         +3.3      0          -117.8    n/a       0      4,470
 12   cts        a67d49a         -6.7      n/a        +11.1     n/a       n/a    n/a
 12   grt        a67d49a         +0.9      0          +13.5     0         n/a    n/a
+13   cts        a67d49a         -4.2      n/a        +11.1     n/a       n/a    n/a
+13   grt        a67d49a         +0.4      0          +19.5     0         n/a    n/a
 ===  =========  ==============  ========  =========  ========  ========  =====  ==========
 
 Runs 11 and 12 give the flow's own figures up to global route (the tree's
@@ -505,3 +507,46 @@ first three causes of 3.16. ``cts_pre.tcl`` repairs the nets of
 puts a port buffer behind each AND gate. The shift repair cost setup in
 the flow's timing (-6.7 ps after the tree); the repair at global route
 brought it back to +0.9 ps with no overflow.
+
+3.18 Port-register arrival (run 13, to global route)
+---------------------------------------------------
+
+Sign-off measures the port registers against the mean arrival of all
+registers (the ``sink`` lines of ``timing/func/SS/sta.tsv``), and run 11's
+190 registers of the core-clock ports sat at 307 to 329 ps against a mean
+of 272 ps. Their clock path is the ungated register tree, seven levels
+with two of the tree builder's delay buffers left after the trim of 3.14,
+for example at ``u_us.u_desc_in.handle[8]`` (routed, SS)::
+
+    1019.06 ^ clk (in)
+    1052.26 ^ delaybuf_27_clk/Y (BUFx24_ASAP7_75t_L)
+    1083.61 ^ delaybuf_28_clk/Y (BUFx24_ASAP7_75t_L)
+    1116.07 ^ clkbuf_regs_0_clk/Y (BUFx24_ASAP7_75t_L)
+    ...
+    1305.83 ^ u_us.u_desc_in.handle[8]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+Estimated from placement after the tree, the same registers were 1.4 ps
+before the mean, so the routed and extracted tree put them about 52 ps
+later than the estimate. The trim in run 13 therefore compares the port
+registers with the mean of all registers, not the ungated with the gated
+registers, and aims at 32 ps before the mean in the estimate, which would
+leave about 20 ps after it once routed. Run 13 starts from run 12's placed
+database with that change only (run 12's flow otherwise).
+
+====================================  ==========  ==========
+Figure (flow timing)                  Run 12      Run 13
+====================================  ==========  ==========
+Delay buffers taken out               1           2
+Port registers against the mean (ps)  -1.4        -17.1
+Setup after the tree (ps)             -6.7        -4.2
+Setup at global route (ps)            +0.9        +0.4
+Hold at global route (ps)             +13.5       +19.5
+Overflow at global route              0           0
+Wire at global route (um)             385,448     385,061
+Standard-cell area at global route    4,636       4,628
+====================================  ==========  ==========
+
+Aiming at 52 ps before the mean took out all three delay buffers (-50.9
+ps), and setup fell to -23.7 ps after the tree, so the smaller target was
+kept. Run 13 was not routed in this session; whether the port registers
+meet sign-off's 50 ps is open until it is.
