@@ -172,3 +172,37 @@ that covers it.
        ``model_cases`` (cases ``reg_reset_during_restamp`` and
        ``reg_reset_stale_completion``), Murphi model
        ``model/murphi/plcr_messages.m`` (run ``no_flush`` fails)
+   * - 18. A core reset shorter than a ``reg_clk`` period hangs the
+       register port
+     - A forwarded meter read waits in the core, and ``rst_n`` is low for
+       5 ns between two ``reg_clk`` edges. The register side never sees the
+       reset and keeps the request high, while a core that waits for the
+       request to fall after its reset never answers.
+     - high
+     - The core answers a request that it finds still high after its reset
+       at once, with the aborted bit, without executing it.
+     - testbench run ``model_cases`` (case ``short_core_reset_forward``),
+       Murphi model ``model/murphi/plcr_messages.m`` (run
+       ``wait_low_ignores`` fails)
+   * - 19. A register-port reset repeats a write
+     - The core executes a meter write, and ``reg_rst_n`` pulses before
+       ``reg_ack`` rises. The requester keeps ``reg_req`` high, the reset
+       clears the transaction state, and the write is forwarded again after
+       6,000 bytes of traffic, over-crediting the meter.
+     - high
+     - A request that stays high from before ``reg_rst_n`` falls until the
+       reset ends completes at once with the aborted bit and is not
+       forwarded. One that was low during the reset is a new access.
+     - testbench run ``model_cases`` (case
+       ``reg_req_held_through_reset``), Murphi model
+       ``model/murphi/plcr_messages.m`` (run ``held_request_taken`` fails)
+   * - 20. A meter or profile access in BIST mode never ends
+     - In BIST mode a meter read is forwarded, but no pipeline operation
+       issues, so ``reg_ack`` never rises and the BIST results can no longer
+       be read.
+     - medium
+     - In BIST mode, writes to ``MTR_CMD`` and ``PRF_CMD`` complete at once
+       with the rejected bit and no macro access. Counters, status and the
+       BIST registers stay readable.
+     - testbench run ``bist`` (meter command in BIST mode, then the BIST
+       results read on the register port)
