@@ -19,7 +19,7 @@ ORFS = TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/plcr/base
 
-.PHONY: synth floorplan place cts global-route route finish scan-chains check-floorplan picture-place picture-route
+.PHONY: synth floorplan place cts global-route route finish eco scan-chains check-floorplan picture-place picture-route
 
 synth:
 	$(ORFS) synth
@@ -42,6 +42,36 @@ route:
 
 finish:
 	$(ORFS) finish
+
+# ------------------------------------------------------------------
+# Timing ECO
+# ------------------------------------------------------------------
+# flow/eco.tcl repairs the routed database of base and writes 6_1_fill.odb
+# and .sdc of the variant eco, which ORFS then finishes as usual. The
+# variant starts from copies of base's results up to the route, so ORFS
+# takes it as built to that point. The parasitics are sign-off's own from
+# the last full run, when they are newer than the database.
+#
+# Sign-off reads the variant when [files] odb and gds name
+# build/flow/results/asap7/plcr/eco/6_final.odb and 6_final.gds. The synth
+# netlist stays base's 1_2_yosys.v, since the ECO changes no function.
+ECO_VARIANT            ?= eco
+ECO_RESULTS             = $(FLOW_WORK)/results/asap7/plcr/$(ECO_VARIANT)
+ECO_PARASITICS         ?= build/signoff/full/parasitics
+ECO_SETUP_MARGIN       ?= 0
+ECO_HOLD_MARGIN        ?= 10
+ECO_MAX_BUFFER_PERCENT ?= 1
+
+eco: finish
+	$(if $(filter base,$(ECO_VARIANT)),$(error ECO_VARIANT must differ from base))
+	rm -rf $(foreach folder,results logs reports objects,$(FLOW_WORK)/$(folder)/asap7/plcr/$(ECO_VARIANT))
+	mkdir -p $(ECO_RESULTS)
+	find $(FLOW_RESULTS) -maxdepth 1 -type f ! -name '6_*' -exec cp -p {} $(ECO_RESULTS) \;
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_START_ODB=$(abspath $(FLOW_RESULTS)/6_final.odb) ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT)
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # Chain order for the hand-off, traced on the final database
 scan-chains: finish

@@ -558,3 +558,23 @@ Aiming at 52 ps before the mean took out all three delay buffers (-50.9
 ps), and setup fell to -23.7 ps after the tree, so the smaller target was
 kept. Run 13 was not routed in this session; whether the port registers
 meet sign-off's 50 ps is open until it is.
+
+3.19 Timing ECO stage (not run to the end)
+------------------------------------------
+
+``make eco`` (``flow/eco.tcl``) repairs setup at SS and hold at FF on the
+routed database of ``base`` with sign-off's own SPEF of each corner, when
+it is newer than the database, and else with estimates from global route.
+It then routes the changes incrementally, fills, and writes the variant
+``eco``, which ORFS finishes to ``6_final`` and GDS. It times with
+``plcr_flow.sdc``, so it sees no shift-mode path, and it repairs no slew.
+
+It was tried on copies of run 11's final database and sign-off SPEF. With
+the default margins (0 ps setup, 10 ps hold) it found nothing to repair,
+and its own extraction read +3.3 ps setup and +13.1 ps hold, as sign-off
+did in func and bist. With margins of 5 and 15 ps it added six cells and
+resized one, on 14 nets, and only those seven cells moved. In both tries
+detailed routing took up the whole layout again and was stopped after 34
+and 38 minutes, in its first pass, so the router's DRC count, the antenna
+rounds and the figures after a routed ECO have not been seen. The wire
+removal on changed nets found no wire to remove in either try.
