@@ -58,6 +58,8 @@ Run  Stage      RTL             WNS (ps)  TNS (ps)   Hold      Overflow  DRC    
 11   sign-off   a67d49a         +3.3      0          -117.8    n/a       0      4,470
 12   cts        a67d49a         -6.7      n/a        +11.1     n/a       n/a    n/a
 12   grt        a67d49a         +0.9      0          +13.5     0         n/a    n/a
+12   route      a67d49a         n/a       n/a        n/a       n/a       0      n/a
+12   sign-off   a67d49a         +27.7     0          -59.3     n/a       0      4,482
 13   cts        a67d49a         -4.2      n/a        +11.1     n/a       n/a    n/a
 13   grt        a67d49a         +0.4      0          +19.5     0         n/a    n/a
 ===  =========  ==============  ========  =========  ========  ========  =====  ==========
@@ -67,7 +69,7 @@ after its repair), and run 11's sign-off row gives the worst setup and hold
 over every mode and corner from ``signoff run`` (3.16), with the cell area
 of its final database. Run 11 was built by ``make signoff`` in a clean
 clone of commit ``b85eb70``; run 12 starts from run 11's resized placement
-with the flow of commit ``882cccd`` (3.17).
+with the flow of commit ``882cccd`` (3.17, 3.20).
 
 Run 2 was timed with the functional constraints in the flow. In the BIST
 mode its worst slack was -2,467 ps and in the shift mode -1,181 ps (see
@@ -578,3 +580,48 @@ detailed routing took up the whole layout again and was stopped after 34
 and 38 minutes, in its first pass, so the router's DRC count, the antenna
 rounds and the figures after a routed ECO have not been seen. The wire
 removal on changed nets found no wire to remove in either try.
+
+3.20 Full sign-off of run 12
+----------------------------
+
+Run 12 was routed clean in eight passes (11,545, 1,624, 1,230, 56, 3, 2,
+2 and 0 violations; 90 minutes on 8 threads beside other runs), finished
+to GDS, and signed off with ``signoff run signoff/plcr.toml -j 8
+--record``, which renewed ``runs/signoff.csv``::
+
+    FAIL  electrical   13 of 20 items passed, 409 s
+            fail pending/port_buffers: nothing fails under the pending row plcr:electrical:port_buffers: remove the row
+            fail slew/func/SS: 10 pins over; worst _32163_/A 0.3603 ns (at most 0.32), _30136_/A 0.3602 ns (at most 0.32)
+    OPEN  slack        51 of 54 items passed, 410 s
+            fail hold/shift/SS: -0.059268 ns (at least 0), reg_req to u_reg_port.request_history[0]$_DFF_P_/D; 44 of 9800 endpoints miss, by 1.455 ns in all
+            fail hold/shift/FF: -0.040513 ns (at least 0), reg_wdata[5] to u_reg_port.fwd_wdata[5]$_DFF_P_/D; 55 of 9800 endpoints miss, by 1.211 ns in all
+    OPEN  clocks       16 of 21 items passed, 932 s
+            fail port_skew/func/SS/clk: 0.055211 ns (at most 0.05), u_us.u_desc_in.handle[1]$_DFF_P_/CLK at 0.329, mean 0.2738; 77 of 221 port registers over
+            fail slew/func/TT: 66.532 ps (at most 60), u_ds.u_pipe.u_refill.stage6_committed_triple[21]$_DFF_P_/CLK; 16 of 4285 pins over
+    figures: ... cell_area_um2=4481.6 wire_length_um=3.3064e+05 power_mw=108.87 period_ns=1
+             setup_slack_ns=0.027738 hold_slack_ns=-0.059268 ...
+    SIGNOFF FAIL plcr (not signed off): 25 passed; failed: electrical; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The following table compares the misses of the two runs.
+
+===========================  ======================  ======================
+Item                         Run 11                  Run 12
+===========================  ======================  ======================
+Worst setup (ps)             +3.3                    +27.7
+Electrical slew              933 pins, 11.29 ns      10 pins, 0.360 ns
+Port buffers                 16 ports                none
+Hold in shift (SS)           -117.8 ps, 84 ends      -59.3 ps, 44 ends
+Port skew (SS)               56.8 ps, 124 over       55.2 ps, 77 over
+Clock slew (TT)              74.9 ps, 17 pins        66.5 ps, 16 pins
+===========================  ======================  ======================
+
+The failure of ``electrical`` comes from the pending row of the port
+buffers, which this run fixed; the row is removed, so the same build now
+reads ``electrical`` as open. The ten slew pins are on the ``test_mode``
+port net itself, which the estimate kept under its limit and the routed
+wire did not. The shift-mode hold misses left are the register-port inputs
+(``reg_req``, ``reg_wdata``) into the register-port flops. The flow times
+those inputs on ``reg_clk``, while the shift mode times them on ``clk``,
+which reaches the flops through the clock mux, so the shift repair of
+3.17 did not see them. Port skew is the subject of run 13 (3.18). Every
+other group passed, lock included.

@@ -14,33 +14,35 @@ ordering rules).
 
 ## Status
 
-Not signed off. The block has been built from RTL to a routed GDS, and the
-full sign-off run in every mode (`func`, `bist`, `shift`) has been made on
-it: run 11, built by `make signoff` in a clean clone of commit `b85eb70`,
-ended `SIGNOFF FAIL` with 24 groups passed (runs/README.rst, 3.16). Its
-misses stand in `signoff/pending`: the unbuffered `test_mode` nets, the
-unbuffered `scan_out` ports and the shift-mode hold at the register port,
-which the flow fixes from commit `882cccd` (run 12), and the port-register
-skew and a clock slew at TT, which are not fixed. The own checks all
-passed on run 11's final database (runs/own_checks.rst). Figures come from
-the runs named in the last column and from the bench at commit `92aa87e`.
+Not signed off. The block has been built from RTL to a routed GDS twice,
+and the full sign-off run in every mode (`func`, `bist`, `shift`) has been
+made on both builds. Run 11 was built by `make signoff` in a clean clone of
+commit `b85eb70` (runs/README.rst, 3.16). Run 12, with the flow fixes of
+commit `882cccd`, is the latest: `SIGNOFF FAIL` with 25 groups passed,
+failed only through a pending row that it had made obsolete and that is now
+removed, and open on slew at the `test_mode` port, shift-mode hold at the
+register-port inputs, port-register skew and a clock slew at TT (3.20).
+These stand in `signoff/pending`. The own checks all passed on run 11's
+final database (runs/own_checks.rst). Figures come from the runs named in
+the last column and from the bench at commit `92aa87e`.
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C | worst setup slack +3.3 ps over every mode and corner, extracted | run 11, sign-off |
-| Hold at FF (every mode) | `func` and `bist` met; `shift` −117.8 ps at SS, −64.6 ps at FF (84 to 88 endpoints) | run 11, sign-off |
-| Clock skew at the port registers ≤ 50 ps | 56.8 ps at SS, 124 of 221 registers over | run 11, sign-off |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C | worst setup slack +27.7 ps over every mode and corner, extracted | run 12, sign-off |
+| Hold at FF (every mode) | `func` and `bist` met; `shift` −59.3 ps at SS, −40.5 ps at FF (44 to 55 endpoints) | run 12, sign-off |
+| Clock skew at the port registers ≤ 50 ps | 55.2 ps at SS, 77 of 221 registers over | run 12, sign-off |
+| Clock slew at TT ≤ 60 ps | 66.5 ps on 16 pins | run 12, sign-off |
 | One descriptor and one refund per slot per direction | 4.0 cycles per decision, 4.0 cycles per refund | bench run `workload` |
 | Decision latency ≤ 11 cycles, fixed | 10 cycles in every run (spread 0) | bench |
 | BIST of all 20 macros within 8,000 cycles | 5,123 cycles, per-macro results on the register port | bench run `bist` |
-| About 50,000 cells | 24,678 cells synthesized, 29,861 in the final database | run 11 |
+| About 50,000 cells | 24,678 cells synthesized, 29,861 in run 11's final database | runs 11 and 12 |
 | Outline about 2:1 at 53% starting utilization | die 264.60 × 133.38 µm (35,292 µm²), core 262.44 × 131.22 µm (34,437 µm²), 53.4% at the start | run 11, own check `outline` |
 | Macro-pin setup slack ≥ 40 ps in `func` at SS | 323.0 ps into the macros, 227.1 ps from read data (estimate: abstract SRAM models, placement wires) | own check `macro_slack`, run 11 |
 | SLVT ≤ 28% of cells | 5.4% | own check `slvt_share`, run 11 |
 | Scan: 16 chains within one flop | 16 chains of 267 to 268 flops, shift simulated through every chain | own check `scan_shift`, run 11 |
 | Static IR ≤ 2% per rail, every macro in BIST | VDD 1.79%, VSS 1.87% (estimate: macro powers of the requirements) | own check `ir_bist`, run 11 |
-| Signal routing on M1 to M7, DRC clean | routed on M2 to M7, 0 router violations, sign-off DRC passed | run 11 |
-| Power | 108.9 mW (sign-off's `power` group) | run 11 |
+| Signal routing on M1 to M7, DRC clean | routed on M2 to M7, 0 router violations, sign-off DRC passed | runs 11 and 12 |
+| Power | 108.9 mW (sign-off's `power` group) | run 12 |
 
 ## RTL freeze and outline
 
