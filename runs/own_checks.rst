@@ -84,6 +84,13 @@ outline      PASS: core as CORE_AREA, 262.44 x 131.22 um, aspect 2.00,
 port_skew    PASS: a record, see below
 ===========  ================================================================
 
+They ran again on run 12's final database, after its sign-off run and
+the hand-off chain order, and all passed: ``scan_shift`` also found the
+chain order file in agreement with the simulated chains for all 16
+chains, read data reached flops with 286.4 ps to spare, SLVT was 1,615 of
+30,000 cells (5.4%), and the IR drop, the outline and the core-port clock
+arrivals were those of run 11.
+
 The worst IR drop is at the two refund RAMs on the east edge. The power
 of 44.7 mW is 7.5 mW of cells and 37.2 mW of SRAMs. The outline check
 also notes 87.3% for the final database, whose cell area counts the

@@ -10,7 +10,7 @@ port, March C− memory BIST and full scan. It is specified in
 `doc/plan.rst` (datasheet) and `doc/interface.rst` (ports, registers and
 ordering rules).
 
-![Routed layout of run 11](doc/images/plcr_routed.png)
+![Routed layout of run 12](doc/images/plcr_routed.png)
 
 ## Status
 
@@ -22,8 +22,8 @@ commit `882cccd`, is the latest: `SIGNOFF FAIL` with 25 groups passed,
 failed only through a pending row that it had made obsolete and that is now
 removed, and open on slew at the `test_mode` port, shift-mode hold at the
 register-port inputs, port-register skew and a clock slew at TT (3.20).
-These stand in `signoff/pending`. The own checks all passed on run 11's
-final database (runs/own_checks.rst). Figures come from the runs named in
+These stand in `signoff/pending`. The own checks all passed on the final
+databases of runs 11 and 12 (runs/own_checks.rst). Figures come from the runs named in
 the last column and from the bench at commit `92aa87e`.
 
 | Target (requirements) | Measured | Source |
