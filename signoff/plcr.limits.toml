@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000, since synthesis settings alone move the count by half
+cells = 50000                  # ceiling: twice the 25,000 cells measured at the first synthesis (NUM_BANKS = 8), since synthesis settings alone move the count by half
 
 [limits]
 ir_drop_pct = 2
@@ -109,3 +109,8 @@ max = 0
 [[goal]]
 figure = "bench_bist_cycles"
 max = 8000
+
+# Outline frozen at RTL freeze: die 264.60 x 133.38 um, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 35292.4
