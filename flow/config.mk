@@ -98,6 +98,16 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # ------------------------------------------------------------------
+# Design repair margins
+# ------------------------------------------------------------------
+# repair_design aims 20% under the Liberty slew and capacitance limits. In
+# run 12 the test_mode port net met 0.32 ns in the placement estimate and
+# read 0.360 ns once routed and extracted, 12% over, so 20% covers that
+# gap with room for nets routed further round the SRAMs.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
+# ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
 export PRE_IO_PLACEMENT_TCL  = $(PLCR_ROOT)/flow/pins.tcl

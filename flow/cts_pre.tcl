@@ -25,7 +25,9 @@ utl::info FLW 941 "cts_pre: [llength $::sram_clock_pins] SRAM clock pins off the
 # The flow holds test_mode at 0 by case analysis, and the stock repair
 # skips nets held constant, so in run 11 test_mode and its inverter drove
 # about 930 pins unbuffered (11.3 ns of slew at sign-off). They are
-# repaired here with the pin free.
+# repaired here with the pin free, with the flow's slew and capacitance
+# margins (config.mk), since the routed port net came out 12% over its
+# estimate in run 12.
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports test_mode]

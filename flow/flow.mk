@@ -30,17 +30,28 @@ floorplan:
 place:
 	$(ORFS) place
 
+# The shift-mode hold repair runs in a session of its own on the tree that
+# the CTS step built (flow/shift_hold.tcl), and rewrites 4_cts.odb. A
+# global route already built on that tree is kept, and the step says so.
 cts:
 	$(ORFS) cts
+	@if [ ! -f $(FLOW_RESULTS)/4_2_shift_hold.done ] || [ $(FLOW_RESULTS)/4_1_cts.odb -nt $(FLOW_RESULTS)/4_2_shift_hold.done ]; then \
+	  if [ $(FLOW_RESULTS)/5_1_grt.odb -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then \
+	    echo "shift_hold: not run, 5_1_grt.odb is newer than the tree"; \
+	  else \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold && \
+	    touch $(FLOW_RESULTS)/4_2_shift_hold.done; \
+	  fi; \
+	fi
 
 # Global route alone, to judge overflow and slack before detailed routing
-global-route:
+global-route: cts
 	$(ORFS) grt
 
-route:
+route: cts
 	$(ORFS) route
 
-finish:
+finish: cts
 	$(ORFS) finish
 
 # ------------------------------------------------------------------

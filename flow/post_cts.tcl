@@ -4,36 +4,16 @@
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------
-# Port registers against the mean arrival
+# Ungated registers against the gated ones
 # ------------------------------------------------------------------
-# The tree builder feeds the ungated registers of clk through a string of
-# delay buffers, to meet the registers behind the clock gates. The ports'
-# budgets count from the mean arrival of all registers, and the port
-# registers are ungated, so delay buffers that feed ungated registers only
-# are taken out, the deepest first, while that brings the port registers
-# closer to a target before that mean.
-proc clock_source {net} {
-  # the port net at the root and whether a clock gate lies on the way
-  set gated 0
-  while {1} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq "NULL"} { return [list [$net getName] $gated] }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set gated 1
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return [list "" $gated]
-    }
-  }
-}
-
+# The tree builder balances the ungated registers of clk against those
+# behind the clock gates with a string of delay buffers above them. Once
+# routed and extracted (run 12, scripts/clock_groups.tcl), that string put
+# the ungated registers, which hold every core port, 57 ps after the gated
+# ones (345.5 against 288.7 ps at SS) and the port registers 55 ps after the
+# mean of all registers. The gates' clock delay is overestimated in the
+# placement estimate, so the tree builder's balance cannot be trusted here:
+# every delay buffer that feeds ungated registers only is taken out.
 proc delay_buffers_above {net} {
   set found {}
   while {1} {
@@ -47,10 +27,18 @@ proc delay_buffers_above {net} {
   }
 }
 
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
-  return [expr {$sum / [llength $pins]}]
+proc behind_gate {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} { return 1 }
+    if {![regexp {^(BUF|INV)} $master]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
 }
 
 proc bypass_buffer {buffer} {
@@ -65,67 +53,67 @@ proc bypass_buffer {buffer} {
   odb::dbNet_destroy $output
 }
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set ungated_pins {}
-set gated_pins {}
 set ungated_delays [dict create]
 set gated_delays [dict create]
-foreach pin [get_pins -hierarchical */CLK] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
+foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set clock_net [[$inst findITerm CLK] getNet]
-  lassign [clock_source $clock_net] root gated
-  if {$root ne "clk"} continue
-  if {$gated} {
-    lappend gated_pins $pin
+  if {$clock_net eq "NULL"} continue
+  if {[behind_gate $clock_net]} {
     foreach buffer [delay_buffers_above $clock_net] { dict set gated_delays $buffer 1 }
   } else {
-    lappend ungated_pins $pin
-    foreach buffer [delay_buffers_above $clock_net] { dict set ungated_delays $buffer [llength [delay_buffers_above [[$buffer findITerm A] getNet]]] }
+    foreach buffer [delay_buffers_above $clock_net] { dict set ungated_delays $buffer 1 }
   }
 }
-# delay buffers above ungated registers only, the deepest first
-set removable {}
-dict for {buffer depth} $ungated_delays {
-  if {![dict exists $gated_delays $buffer]} { lappend removable [list $buffer $depth] }
-}
-set removable [lmap entry [lsort -integer -decreasing -index 1 $removable] { lindex $entry 0 }]
-
-# Registers on the paths of the core ports, whose budgets count from the
-# mean arrival of all registers
-set core_ports [get_ports {us_desc_* ds_desc_* us_rfd_* ds_rfd_* us_dec_* ds_dec_* slot_start bist_start bist_done bist_fail}]
-set port_pins [dict create]
-foreach side {-from -to} end_field {endpoint startpoint} {
-  foreach path [find_timing_paths $side $core_ports -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set pin [get_property $path $end_field]
-    if {[get_property $pin is_port]} continue
-    set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
-    if {[llength $clock_pin] == 1} { dict set port_pins [get_full_name $clock_pin] $clock_pin }
-  }
-}
-set port_pins [dict values $port_pins]
-set all_pins [concat $ungated_pins $gated_pins]
-
-# Routed and extracted, run 11's port registers came 51 ps after the mean
-# of all registers at sign-off, where this estimate put them 1 ps before
-# it. The target leaves them about 20 ps after it once routed; aiming at
-# the whole difference took every delay buffer out and cost 17 ps of setup.
-set port_offset_target -32.0
-set gap [expr {[mean_arrival $port_pins] - [mean_arrival $all_pins]}]
-utl::info FLW 946 [format "post_cts: %d port registers of clk %.1f ps after the mean of %d, %d delay buffers above the ungated registers only" \
-  [llength $port_pins] $gap [llength $all_pins] [llength $removable]]
-foreach buffer $removable {
-  set name [$buffer getName]
-  set input_arrival  [get_property [get_pins $name/A] arrival_max_rise]
-  set output_arrival [get_property [get_pins $name/Y] arrival_max_rise]
-  # taking the buffer out saves about its own delay
-  if {$gap - $port_offset_target < ($output_arrival - $input_arrival) / 2.0} break
+set removed 0
+dict for {buffer -} $ungated_delays {
+  if {[dict exists $gated_delays $buffer]} continue
   bypass_buffer $buffer
-  estimate_parasitics -placement
-  set gap [expr {[mean_arrival $port_pins] - [mean_arrival $all_pins]}]
-  utl::info FLW 947 [format "post_cts: %s taken out, port registers now %.1f ps after the mean" $name $gap]
+  incr removed
 }
+utl::info FLW 946 "post_cts: $removed delay buffers above ungated registers only taken out"
+
+# ------------------------------------------------------------------
+# Leaf buffers beside their registers
+# ------------------------------------------------------------------
+# The tree builder leaves a leaf buffer at its branch point, which can lie
+# across an SRAM from the registers that it drives. Run 12 had a BUFx12 at
+# x = 175 um driving 17 refill stage-6 registers at x = 211 to 226 um, and
+# their clock slew was 66.5 ps at TT against 60. A leaf buffer more than
+# 10 um from the centre of its registers is moved to that centre, and the
+# legalizer then finds it a site.
+set moved 0
+foreach net [$block getNets] {
+  set driver NULL
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+    } else {
+      set leaf 0
+    }
+  }
+  if {$driver eq "NULL" || !$leaf || ![llength $sinks] || ![string match clkbuf_* [$driver getName]]} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] - x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set center_x [expr {$sum_x / [llength $sinks]}]
+  set center_y [expr {$sum_y / [llength $sinks]}]
+  lassign [$driver getLocation] x y
+  if {abs($x - $center_x) + abs($y - $center_y) <= 10000} continue
+  $driver setLocation $center_x $center_y
+  $driver setPlacementStatus PLACED
+  incr moved
+}
+utl::info FLW 948 "post_cts: $moved leaf buffers moved to the centre of their registers"
+detailed_placement
 
 # ------------------------------------------------------------------
 # SRAM clocks on the register tree
@@ -323,30 +311,6 @@ unset_dont_use $hold_cells
 repair_timing_helper -hold -max_buffer_percent 40
 set_dont_use $hold_cells
 
-# ------------------------------------------------------------------
-# Shift mode
-# ------------------------------------------------------------------
-# The flow holds test_mode at 0, so it never times the register-port flops
-# on clk, as the clock mux puts them in shift mode, nor scan_in into the
-# chain heads there. In run 11 that left 84 hold misses in shift at
-# sign-off (scan_in into u_reg_port, -117.8 ps at SS; core_rdata into
-# reg_rdata, -86.0 ps). Hold is repaired once more with test_mode and
-# scan_en at 1, then the flow's case analysis is put back. OpenSTA passes
-# no clock edge through an ICG whose SE is held at 1, which test_mode does
-# here, so the SE pins are held at 0 for this repair: the gates' clock
-# delay is the same, and the registers behind them stay timed.
-set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
-set gate_test_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
-set_case_analysis 0 $gate_test_pins
-report_worst_slack -min
-unset_dont_use $hold_cells
-repair_timing_helper -hold -max_buffer_percent 40
-set_dont_use $hold_cells
-report_worst_slack -min
-unset_case_analysis $gate_test_pins
-unset_case_analysis [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 check_placement -verbose
 

@@ -100,7 +100,7 @@ proc own_tree_built {} {
 }
 
 # Reads sign-off's slow-corner SPEF (PLCR_SPEF, else the one under
-# build/signoff/plcr if newer than the database), or else estimates the
+# build/signoff/full if newer than the database), or else estimates the
 # wires from placement. It follows the SDC, because a load set after the
 # SPEF is timed wrongly. Returns the SPEF read, or an empty string.
 proc own_parasitics {odb} {
@@ -108,7 +108,7 @@ proc own_parasitics {odb} {
   if {[info exists ::env(PLCR_SPEF)]} {
     set spef $::env(PLCR_SPEF)
   } else {
-    foreach candidate [glob -nocomplain build/signoff/plcr/parasitics/*.spef] {
+    foreach candidate [glob -nocomplain build/signoff/full/parasitics/*.spef] {
       if {[regexp -nocase {ss|slow|max} [file tail $candidate]] && [file mtime $candidate] >= [file mtime $odb]} {
         set spef $candidate
       }

@@ -1,0 +1,83 @@
+# ------------------------------------------------------------------
+# shift_hold.tcl  Shift-mode hold repair on the built tree
+# ------------------------------------------------------------------
+# The flow SDC times the register port on reg_clk. In shift mode
+# test_mode puts that port on clk through the clock mux, so its inputs and
+# the links into its flops are clk-to-clk captures that no repair in the
+# CTS step sees. This session reads the shift constraints alone, repairs
+# hold at both corners and writes 4_cts.odb in place of the copy of
+# 4_1_cts.odb. The flow SDC stays 4_cts.sdc for the later steps.
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_1_cts.odb
+
+set ::clock_tree_built 1
+source $::env(PLCR_ROOT)/constraints/plcr_shift.sdc
+source $::env(LAYER_PARASITICS_FILE)
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
+# test_mode does here, so the SE pins are held at 0: the gates' clock delay
+# is the same, and the registers behind them stay timed.
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
+
+# ------------------------------------------------------------------
+# Register-port flops behind the clock mux
+# ------------------------------------------------------------------
+# Run 12 repaired these captures to +0.2 ps in the placement estimate and
+# read -59.3 ps at sign-off: the mux and its branch come out about 60 ps
+# later once routed. Their hold checks get that much more uncertainty here,
+# which costs a few delay cells on the register-port inputs, whose own
+# setup budget is 4 ns on reg_clk.
+proc behind_mux {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return 1
+    }
+  }
+}
+
+set mux_clock_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net ne "NULL" && [behind_mux $clock_net]} { lappend mux_clock_pins $pin }
+}
+set mux_margin 60
+set_clock_uncertainty -hold [expr {8 + $mux_margin}] $mux_clock_pins
+utl::info FLW 950 "shift_hold: [llength $mux_clock_pins] register-port flops behind the clock mux, hold uncertainty [expr {8 + $mux_margin}] ps"
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+estimate_parasitics -placement
+report_worst_slack -min
+report_tns -min
+
+set_dont_use $::env(DONT_USE_CELLS)
+set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
+set_dont_use $hold_cells
+
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -min
+report_tns -min
+
+# setup in shift runs at 100 MHz, so the functional check is the one that counts
+write_db $::env(RESULTS_DIR)/4_cts_shift.odb
+file rename -force $::env(RESULTS_DIR)/4_cts_shift.odb $::env(RESULTS_DIR)/4_cts.odb
