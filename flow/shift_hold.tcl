@@ -13,7 +13,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
 
 set ::clock_tree_built 1
-source $::env(PLCR_ROOT)/constraints/plcr_shift.sdc
+source [file dirname [info script]]/../constraints/plcr_shift.sdc
 source $::env(LAYER_PARASITICS_FILE)
 
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
