@@ -81,17 +81,21 @@ utl::info FLW 946 "post_cts: $removed delay buffers above ungated registers only
 # x = 175 um driving 17 refill stage-6 registers at x = 211 to 226 um, and
 # their clock slew was 66.5 ps at TT against 60. A leaf buffer more than
 # 10 um from the centre of its registers is moved to that centre, and the
-# legalizer then finds it a site.
+# legalizer then finds it a site. The tree builder's dummy loads (clkload*)
+# on the leaf move with it, so that their capacitance stays at the driver.
 set moved 0
 foreach net [$block getNets] {
   set driver NULL
   set sinks {}
+  set dummies {}
   set leaf 1
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
       lappend sinks $iterm
+    } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
     } else {
       set leaf 0
     }
@@ -108,8 +112,10 @@ foreach net [$block getNets] {
   set center_y [expr {$sum_y / [llength $sinks]}]
   lassign [$driver getLocation] x y
   if {abs($x - $center_x) + abs($y - $center_y) <= 10000} continue
-  $driver setLocation $center_x $center_y
-  $driver setPlacementStatus PLACED
+  foreach inst [concat [list $driver] $dummies] {
+    $inst setLocation $center_x $center_y
+    $inst setPlacementStatus PLACED
+  }
   incr moved
 }
 utl::info FLW 948 "post_cts: $moved leaf buffers moved to the centre of their registers"
