@@ -633,9 +633,34 @@ def case_length_extremes():
     return case
 
 
+def case_excess_product_overflow():
+    case = Case(
+        "excess_product_overflow",
+        "An excess product of exactly 2^24 units fills the bucket. Profile 15 has ER = 2^23 =",
+        "8,388,608 units per tick (K = 0), EBS = 1,500 bytes (24,000 units), CR = 0 and CBS = 0,",
+        "colour-blind. Subscriber 62 starts full, and its 1,500-byte frame in slot 1 (cycle 6 in",
+        "tick 0) empties the excess bucket (yellow). Every A and B operation of slots 2 to 31",
+        "carries a descriptor or a refund of decoy subscriber 318 (zero rates, 200,000-byte",
+        "buckets), so no sweep step reaches 62. The frame in slot 32 (cycle 134, tick 2) sees 2",
+        "units, a product of 2 x 2^23 = 2^24 far above the cap, and is yellow. The low 24 bits",
+        "of that product are zero, so a product taken modulo 2^24 would credit nothing (red).")
+    for direction in DIRECTIONS:
+        case.profile(direction, 15, Profile(0, 1 << 23, 0, 0, 1500))
+        case.profile(direction, 16, zero_rate(200000, 200000))
+        case.meter(direction, 62, 15)
+        case.meter(direction, 318, 16)
+        case.desc(1, direction, 62, 1500)
+        for slot in range(2, 32):
+            case.desc(slot, direction, 318)
+        for slot in range(1, 32):
+            case.refund_at_b(slot, direction, 318)
+        case.desc(32, direction, 62, 1500)
+    return case
+
+
 CASES = (case_storm, case_admission_order, case_rate_2mbps, case_rate_15mbps, case_coupling,
          case_color_aware, case_color_code_3, case_out_of_range, case_out_of_range_color_3,
-         case_refund_cap, case_length_extremes)
+         case_refund_cap, case_length_extremes, case_excess_product_overflow)
 
 
 # ----------------------------------------------------------------------

@@ -41,13 +41,97 @@ parameter switches off is not counted.
 3. Mutants
 ==========
 
-The signoff mutant draw caught 26 of 30 mutants over all modules (2 others
-were proved equivalent) and 18 of 20 in control logic on the RTL of commit
-``a67d49a`` and later (the restructured refill stages), in
-``signoff run --only bench,coverage,mutants``. Earlier draws on weaker
-benches caught 23 and 25 of 30; the bench changes that raised the score are
-given in the commit message of ``416cc62``. The survivors are listed below
-with what is known of them.
+The signoff mutant draw (default seed, 30 mutants over all modules and 20 in
+control logic) is unchanged by bench edits, since it comes from the RTL text.
+On the RTL of commit ``a67d49a`` and later it left six survivors with the
+bench of commit ``416cc62``. Three of them (7, 101 and 104) are now caught by
+the runs below, and ``signoff run signoff/plcr.toml --only
+lock,design,bench,coverage,mutants -j 4`` on the present bench reports:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 541 s
+   90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+   100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+The same command took 9 min 47 s of wall time before these changes and
+9 min 4 s after them, and the twelve runs took 50.7 s and 32.2 s of
+simulation in all (``rtl_simulation_s``). The machine was shared in both, so
+the difference is load and not the bench. Each change adds to an existing run
+and no run was added. Measured one at a time on the mutant build,
+``idle_wrap`` grew from 7.3 s to 7.9 s, and ``cases`` and ``model_cases``
+grew by 8 and 9 µs of simulated time (112 to 120 µs, 692 to 701 µs).
+
+3.1 Caught survivors
+--------------------
+
+Each kill was first confirmed by running the mutant build of the sign-off
+with ``+signoff_mutant=N`` on the one run, and then by the sign-off's own
+mutant check. The table gives the run and the first failing line.
+
+.. table:: Survivors now caught
+
+   ===  ====================  ==================================  ==============================================
+   No.  Run                   Case or change                      First failing line with the mutant
+   ===  ====================  ==================================  ==============================================
+   7    ``test=idle_wrap``    upstream starved for 3,100 ticks    ``us meter read of subscriber 1943 returned
+                                                                  ... te 1827811 stamp 3700 profile 4``
+   101  ``test=cases``        ``excess_product_overflow.case``    ``us handle 287 (subscriber 62, length 1500,
+                                                                  ...) was red, scoreboard expected yellow``
+   104  ``test=model_cases``  ``core_reset_during_flush.case``    ``'expect B not-before A.req+1600' failed:
+                                                                  ... PORT_STATUS 0x00000003, req at 8070,
+                                                                  ack at 8580 ns``
+   ===  ====================  ==================================  ==============================================
+
+Survivor 7 (digit 5 "times three" term of the upstream excess product stuck
+at 0) removes bit 11 of ``3 × ER`` from the row of digit 5, which is worth
+2^11 × 4^5 = 2^21 = 2,097,152 units, whenever bits 11:10 of the elapsed
+count are both 1, so for 3,072 to 4,095 units in one refill. Run
+``idle_wrap`` wrote ``big_credit`` (CR 1,021, ER 1,093 per tick, K = 0, both
+bursts 262,143 bytes) with empty buckets and read it at tick 3,700, but
+upstream idled. The sweep then takes both operations of every slot, so it
+passes all 2,048 subscribers in 1,024 slots (64 ticks) and no refill of
+``big_credit`` saw more than about 64 units. The read of 3,924,963 units
+(1,093 × 3,591) was the sum of some 56 sweep steps, and the 3,591 that the
+run printed as idle units was the timestamp field. Upstream now also runs
+descriptors and refunds at 100% for 3,100 ticks from the start of the
+downstream starved window, and the bench fails any free upstream operation in
+it. The first operation on ``big_credit`` after the window sees between 3,100
+and about 3,240 units, so digit 5 is 3. Since 3 × 1,093 = 3,279 =
+0b1100_1100_1111, bit 11 of the triple is 1 and the term counts. The read
+at tick 3,700 still expects 3,924,963 excess units, below the cap of
+4,194,288, and the mutant gives 1,827,811, exactly 2^21 less.
+
+Survivor 101 (overflow flag of the upstream excess product blind to the sum
+row) needs a product of 2^24 or more whose high bits lie in the sum row only.
+In ``excess_product_overflow.case`` profile 15 has ER = 2^23, EBS = 1,500
+bytes and K = 0. A frame of subscriber 62 empties its excess bucket in tick
+0, decoy traffic fills every A and B operation of slots 2 to 31 so that no
+sweep step reaches it, and its next frame (slot 32, tick 2) sees 2 units. The
+product 2 × 2^23 = 2^24 is a single row, so its high bit is in the sum row
+and its low 24 bits are 0. The bucket fills and the frame is yellow; with the
+mutant the credit is 0 and the frame is red.
+
+Survivor 104 forces the state of the register side to idle in every flush
+cycle, but ``flush_done`` and ``flush_answered`` keep their real condition.
+The handshake therefore still ends only after the acknowledge falls, and the
+earlier description (ends without seeing the acknowledge fall) was wrong. The
+register side instead passes through idle in every other cycle of the flush,
+which only slows it (``reg_reset_stale_completion.case`` acknowledges B after
+16 instead of 14 ``reg_clk`` cycles). In an idle cycle, though, a core reset
+seen by the register side answers a waiting request at once with the aborted
+bit. In ``core_reset_during_flush.case`` meter read A waits for a restamp pass,
+``reg_rst_n`` pulses, read B is raised in the first ``reg_clk`` cycle after it
+and so must wait for the flush and complete normally (interface
+specification, section 6.4), and a core reset of 100 ns then cuts A. The
+design acknowledges B after the core reset with status 0 and data 0; the
+mutant acknowledges it during the reset with status 3.
+
+3.2 Remaining survivors
+-----------------------
+
+The three survivors below are still listed, with the reason that no run
+fails.
 
 .. table:: Surviving mutants
 
@@ -58,23 +142,18 @@ with what is known of them.
                                                           and every run starts by loading it.
    3    bank read enable also on empty operations         An empty operation's read data is never used, and
                                                           reads never meet writes on one edge.
-   7    digit 5 "times three" term of the excess          Not understood. Run ``idle_wrap`` reads a meter
-        product stuck at 0                                after 3,591 units at rates 1,021 and 1,093, where
-                                                          digit 5 is 3, and still passes with the mutant.
-                                                          Listed as a weakness of the bench.
    9    restamp pass not stopped by ``bist_mode``         ``bist_mode`` changes only under reset, so the
                                                           term is redundant in legal use.
-   101  overflow flag of the excess product blind to      No run makes an excess product of 2^24 tokens or
-        the sum row                                       more below the caps' saturation. Listed as a
-                                                          weakness of the bench.
-   104  flush handshake ends without seeing the           The bench runs no register-port reset while an
-        acknowledge fall                                  acknowledge from the previous flush is still high.
    ===  ================================================  ==================================================
 
 4. Weaknesses of the bench
 ==========================
 
-These are known and not yet covered.
+``profile_write_in_traffic.case`` (run ``model_cases``) now rewrites the rates
+and committed burst of a profile in use while every upstream A operation is
+busy. Its subscriber is green four times before the write and exactly three
+times after it, so the green counter reads 7, which also gives one exact
+counter read while traffic runs. The points below are known and not covered.
 
 * The exact ``rfd_ready`` rule and the sweep's order are checked only through
   their effects (no overflow, the fold), not cycle by cycle at the pins.
@@ -82,7 +161,16 @@ These are known and not yet covered.
 * A register meter operation is checked to land in some free operation inside
   its window, not in the first one.
 * No run uses ``test_mode`` or scan, and ``scan_out`` is not checked.
-* Only NUM_BANKS = 8 is simulated. Counter wrap, a change of a live profile's
-  rate exponent and profile writes during traffic are not exercised.
-* Counter reads during traffic are checked against a range; exact values are
-  checked only after traffic has drained.
+* Only NUM_BANKS = 8 is simulated, since the bench may not override
+  parameters. The generated meter cases hold for 6 to 10 banks in the model.
+* Counter wrap is not reached. The fastest counters (red bytes and refund
+  bytes) add at most 16,383 per slot, so a wrap takes at least 262,161 slots
+  (1,048,644 cycles), several times the longest run.
+* A change of a live profile's rate exponent is not run, because the
+  specification leaves colours and tokens undefined until every meter of the
+  profile is rewritten, and the rewrite is an ordinary meter write.
+* A profile write with traffic on the same subscriber at the moment of the
+  write is not run, because its colours depend on the write's admission
+  cycle, which the pins do not show.
+* Other counter reads during traffic are checked against a range, and exact
+  values only after traffic has drained.

@@ -2019,6 +2019,7 @@ module plcr_tb;
     longint      last_touch;
     longint      tick_first;
     longint      unfolded;
+    longint      upstream_end;
     logic [63:0] word;
     cycle_limit = 330000;
     power_up();
@@ -2044,23 +2045,38 @@ module plcr_tb;
       write_full(1, traffic_pool[1][i], 2 + (i % 4));
     end
     traffic_refund_pool[1] = traffic_pool[1];
+    write_profile(0, 5, random_profile());
+    traffic_pool[0].delete();
+    for (int i = 0; i < 8; i++) begin
+      traffic_pool[0].push_back(pick_subscriber(0, i % NUM_BANKS));
+      write_full(0, traffic_pool[0][i], 5);
+    end
+    traffic_refund_pool[0] = traffic_pool[0];
 
-    // empty the upstream meters at a known time; upstream then idles
+    // empty the upstream meters at a known time
     start = next_slot(8);
     inject_descriptor(0, start, slow_rate, 200, 0);
     inject_descriptor(0, start + 4, unit_rate, 400, 0);
     inject_descriptor(0, start + 8, wrap_pair, 100, 0);
 
-    // downstream runs above line rate so that the sweep gets no operation
+    // Downstream runs above line rate so that the sweep gets no operation.
+    // Upstream does too for 3,100 ticks, so that the first operation on
+    // big_credit afterwards sees an elapsed count of at least 3,072 units.
     configure_traffic(1, 100, 100, 40, 1500, 1);
+    configure_traffic(0, 100, 100, 40, 1500, 1);
     wait_cycles(400);
     if (refund_queue[1].size() < 32) fail("idle_wrap: downstream refund queue did not fill");
+    if (refund_queue[0].size() < 32) fail("idle_wrap: upstream refund queue did not fill");
     first_touch = next_slot(8);
     inject_descriptor(1, first_touch, witness, 400, 0);
     wait_until(first_touch + 1);
+    starve_check[0]        = 1'b1;
     starve_check[1]        = 1'b1;
     meter_fold[1][witness] = 1'b1;
     tick_first = tick_at(first_touch + 6);
+    upstream_end = first_touch + 64 * 3100;
+    traffic_until[0] = upstream_end;
+    if (tick_at(upstream_end) + 64 > 3700) fail("idle_wrap: upstream starved window ends too late for the big_credit read");
 
     // upstream pair across the 12-bit wrap of a one-tick unit: ticks 4094, 4097, 4098
     inject_descriptor(0, epoch + 64 * 4094 - 4, wrap_pair, 100, 0);
@@ -2074,11 +2090,15 @@ module plcr_tb;
     inject_descriptor(0, last_touch + 4, unit_rate, 1, 0);
     traffic_until[1] = last_touch + 4;
 
-    // over 3,072 units of credit, so every radix-4 digit of the elapsed count is
-    // used; the committed rate stays below its cap
+    // The sweep refreshes big_credit every 64 ticks while upstream idles, so
+    // only the first operation after the starved window sees over 3,072 units
+    // and uses every radix-4 digit of the elapsed count. Neither bucket reaches
+    // its cap by the read.
+    wait_until(upstream_end - 8);
+    starve_check[0] = 1'b0;
     wait_until(epoch + 64 * 3700);
     read_meter(0, big_credit, word);
-    $display("idle_wrap: %0d and %0d tokens after %0d idle units", word[21:0], word[43:22], word[55:44]);
+    $display("idle_wrap: big_credit holds %0d and %0d tokens, stamp %0d", word[21:0], word[43:22], word[55:44]);
     if (word[21:0] < 22'd3000000 || word[43:22] < 22'd3000000) fail("idle_wrap: large-elapsed meter read back too little credit");
     wait_until(last_touch + 1);
     starve_check[1] = 1'b0;
@@ -2621,6 +2641,7 @@ module plcr_tb;
     files.push_back("tests/cases/rate_2mbps_overload.case");
     files.push_back("tests/cases/refund_cap.case");
     files.push_back("tests/cases/storm_same_subscriber.case");
+    files.push_back("tests/cases/excess_product_overflow.case");
   endfunction
 
   function automatic longint parse_number(string text);
@@ -2832,6 +2853,8 @@ module plcr_tb;
     files.push_back("tests/cases/meter_write_stamp_forward.case");
     files.push_back("tests/cases/short_core_reset_in_flush.case");
     files.push_back("tests/cases/reg_reset_stale_completion.case");
+    files.push_back("tests/cases/core_reset_during_flush.case");
+    files.push_back("tests/cases/profile_write_in_traffic.case");
   endfunction
 
   // ------------------------------------------------------------------
