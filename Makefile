@@ -7,6 +7,8 @@ CONFIG   := signoff/plcr.toml
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/integration.mk
+include flow/handoff.mk
 
 .PHONY: all ci check-function early cases model clean signoff
 
@@ -30,6 +32,7 @@ early: place
 signoff: finish
 	$(SIGNOFF) run $(CONFIG) -j 8 --out build/signoff/full; status=$$?; \
 	$(MAKE) --no-print-directory scan-chains || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # ------------------------------------------------------------------

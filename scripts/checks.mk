@@ -47,6 +47,25 @@ check-port-skew:
 	@$(call own_run,port_skew,$(OWN_OPENROAD) scripts/port_skew.tcl)
 
 # ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+# The abstract and the timing models of make handoff, read back against
+# the synthesized netlist's ports. signoff judges the database that they
+# come from, not these files.
+OWN_CHECKS  += check-lef check-liberty
+OWN_STA      = $(OWN_ENV) sta -no_init -no_splash -exit
+OWN_HANDOFF  = PLCR_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v PLCR_LEF=$(HANDOFF_DIR)/plcr.lef \
+               PLCR_LIB_SS=$(HANDOFF_DIR)/plcr_SS.lib PLCR_LIB_FF=$(HANDOFF_DIR)/plcr_FF.lib
+
+.PHONY: check-lef check-liberty
+
+check-lef:
+	@$(call own_run,lef,$(OWN_HANDOFF) $(OWN_OPENROAD) scripts/check_lef.tcl)
+
+check-liberty:
+	@$(call own_run,liberty,$(OWN_HANDOFF) $(OWN_STA) scripts/check_liberty.tcl)
+
+# ------------------------------------------------------------------
 # Bad inputs
 # ------------------------------------------------------------------
 # Each check must apply its bad input from tests/cases (its log names the
@@ -72,4 +91,6 @@ own-checks-cases:
 	$(call own_case,ir_bist,$(OWN_PYTHON) scripts/bist_activity.py; PLCR_FEED=tests/cases/ir_bist_sparse_feed.txt $(OWN_OPENROAD) scripts/ir_bist.tcl) || status=1; \
 	$(call own_case,outline,PLCR_CONFIG=tests/cases/outline_bad.mk $(OWN_OPENROAD) scripts/outline.tcl) || status=1; \
 	$(call own_case,port_skew,PLCR_UNCLOCKED=tests/cases/port_skew_unclocked.txt $(OWN_OPENROAD) scripts/port_skew.tcl) || status=1; \
+	$(call own_case,lef,$(OWN_HANDOFF) PLCR_LEF=tests/cases/lef_bad.lef $(OWN_OPENROAD) scripts/check_lef.tcl) || status=1; \
+	$(call own_case,liberty,$(OWN_HANDOFF) PLCR_LIB_FF=tests/cases/liberty_bad.lib $(OWN_STA) scripts/check_liberty.tcl) || status=1; \
 	exit $$status
