@@ -7,6 +7,7 @@ CONFIG   := signoff/plcr.toml
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/test_results.mk
 include scripts/integration.mk
 include flow/handoff.mk
 
@@ -33,6 +34,7 @@ signoff: finish
 	$(SIGNOFF) run $(CONFIG) -j 8 --out build/signoff/full; status=$$?; \
 	$(MAKE) --no-print-directory scan-chains || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory test-results || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # ------------------------------------------------------------------

@@ -617,20 +617,22 @@ change the RAM contents.
    ======  ========  ==============================================================
 
 ``BIST_FAIL`` holds one sticky fail bit per macro, 2 × (NUM_BANKS + 2) bits in
-all, as listed below. Bits above 2 × NUM_BANKS + 3 read 0.
+all, as listed below. Bits above 2 × NUM_BANKS + 3 read 0. The instance is
+the macro's own, with its name in the netlist, and ``i`` runs from 0 to
+NUM_BANKS − 1.
 
 .. table:: BIST_FAIL (0x009)
 
-   =================  ==========  ==========================  ==========================
-   Bit                Bit, NB=8   Macro                       Instance
-   =================  ==========  ==========================  ==========================
-   i < NUM_BANKS      0 to 7      upstream meter bank i       ``u_us.g_bank[i].u_bank``
-   NUM_BANKS          8           upstream profile RAM        ``u_us.u_profile``
-   NUM_BANKS + 1      9           upstream refund queue       ``u_us.u_refund_ram``
-   NUM_BANKS + 2 + i  10 to 17    downstream meter bank i     ``u_ds.g_bank[i].u_bank``
-   2 × NUM_BANKS + 2  18          downstream profile RAM      ``u_ds.u_profile``
-   2 × NUM_BANKS + 3  19          downstream refund queue     ``u_ds.u_refund_ram``
-   =================  ==========  ==========================  ==========================
+   =================  ==========  ========================  =================================  =====================
+   Bit                Bit, NB=8   Macro                     Instance                           Cell
+   =================  ==========  ========================  =================================  =====================
+   i < NUM_BANKS      0 to 7      upstream meter bank i     ``u_us.g_bank[i].u_bank.u_ram``    ``fakeram_256x64``
+   NUM_BANKS          8           upstream profile RAM      ``u_us.u_profile.u_ram``           ``fakeram_256x128``
+   NUM_BANKS + 1      9           upstream refund queue     ``u_us.u_refund_ram.u_ram``        ``fakeregfile_64x64``
+   NUM_BANKS + 2 + i  10 to 17    downstream meter bank i   ``u_ds.g_bank[i].u_bank.u_ram``    ``fakeram_256x64``
+   2 × NUM_BANKS + 2  18          downstream profile RAM    ``u_ds.u_profile.u_ram``           ``fakeram_256x128``
+   2 × NUM_BANKS + 3  19          downstream refund queue   ``u_ds.u_refund_ram.u_ram``        ``fakeregfile_64x64``
+   =================  ==========  ========================  =================================  =====================
 
 8.3 Ports in BIST mode
 ----------------------
