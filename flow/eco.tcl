@@ -1,208 +1,128 @@
 # ------------------------------------------------------------------
-# eco.tcl  Timing ECO on the routed database
+# eco.tcl  Timing ECO on the routed database, func and bist
 # ------------------------------------------------------------------
+# First of two sessions. The signoff SDC helper cannot move a port's
+# reference-pin delay from reg_clk to clk, so shift runs in a session of its
+# own (eco_shift.tcl), which also routes what both sessions changed.
+set eco_start [clock seconds]
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file dirname [info script]]/eco_common.tcl
 
 read_db $::env(ECO_START_ODB)
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
+set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
 # Fillers go before the first estimate. Removed after it, they leave the
 # estimator out of step with the database, and repair stops with EST-0104.
 remove_fillers
 
-# ------------------------------------------------------------------
-# Parasitics and constraints
-# ------------------------------------------------------------------
-# Sign-off writes one SPEF a corner, named for the Liberty corner. A SPEF
-# older than the database belongs to an earlier layout and is not read.
-set spef_files [dict create slow $::env(ECO_PARASITICS)/SS.spef fast $::env(ECO_PARASITICS)/FF.spef]
-set parasitics spef
-dict for {corner spef} $spef_files {
-  if {![file exists $spef]} {
-    set parasitics estimate
-    utl::warn FLW 950 "eco: $spef is missing"
-  } elseif {[file mtime $spef] < [file mtime $::env(ECO_START_ODB)]} {
-    set parasitics estimate
-    utl::warn FLW 951 "eco: $spef is older than $::env(ECO_START_ODB)"
-  }
-}
-if {$parasitics eq "estimate"} {
-  utl::warn FLW 952 "eco: no sign-off parasitics, so the figures before repair are estimates from global route"
-}
-if {![grt::have_routes]} { global_route }
+# each net's pins as routed, for the routing session
+set handle [open $::env(RESULTS_DIR)/6_0_eco_start.pins w]
+puts $handle [net_pins $block]
+close $handle
 
-# The estimate comes first even under a SPEF, because the resizer then
-# estimates the nets that it changes from global route. Without it, they
-# get wire load models (EST-0027), that is no wire at all.
-proc load_parasitics {parasitics spef_files} {
-  estimate_parasitics -global_routing
-  if {$parasitics eq "spef"} {
-    dict for {corner spef} $spef_files { read_spef -corner $corner $spef }
-  }
-}
+global_route -start_incremental
+eco_parasitics
 
-# The SDC places the port budgets on the mean clock arrival, which needs
-# the parasitics, and the loads it sets are only timed right once the
-# parasitics are read again.
-load_parasitics $parasitics $spef_files
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+# func and bist share their clocks and port references, so one session
+# can switch between their SDCs.
 set ::clock_tree_built 1
-source $::env(PLCR_SDC)
+set mode_ports [get_ports {test_mode scan_en bist_mode}]
+set ::eco_mode ""
 
-# bist_mode and scan_en are held by case analysis in every sign-off mode,
-# and the flow stops timing their own paths after the clock tree.
-set_false_path -from [get_ports {bist_mode scan_en}]
-load_parasitics $parasitics $spef_files
-
-utl::info FLW 953 "eco: the flow constraints hold test_mode at 0, so no shift-mode path is timed here: the register port and the reset pins on clk, the crossings and synchronizer first stages that shift clocks from clk on both sides, and the gated registers that test_mode opens"
-utl::info FLW 954 "eco: bist_mode and scan_en stay free, so the func and bist paths are a superset here, but each mode's port reference register is chosen with both corners loaded, where sign-off loads one"
-
-proc report_figures {label} {
-  set setup_worst [sta::worst_slack -corner slow -max]
-  set setup_tns   [sta::total_negative_slack -corner slow -max]
-  set hold_worst  [sta::worst_slack -corner fast -min]
-  set hold_tns    [sta::total_negative_slack -corner fast -min]
-  utl::info FLW 955 [format "eco %-24s setup (slow) worst %8.1f ps  TNS %9.1f ps  %5d endpoints failing" \
-    $label $setup_worst $setup_tns [sta::endpoint_violation_count max]]
-  utl::info FLW 956 [format "eco %-24s hold (fast)  worst %8.1f ps  TNS %9.1f ps  %5d endpoints failing" \
-    $label $hold_worst $hold_tns [sta::endpoint_violation_count min]]
+proc load_mode {mode} {
+  if {$::eco_mode ne ""} { unset_case_analysis $::mode_ports }
+  uplevel #0 [list source constraints/plcr_$mode.sdc]
+  eco_parasitics
+  set ::eco_mode $mode
 }
 
-report_figures "before ($parasitics):"
+set modes {func bist}
+set before [dict create]
+foreach mode $modes {
+  load_mode $mode
+  dict set before $mode [mode_figures]
+  report_mode before $mode [dict get $before $mode]
+}
 
 # ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
-# Each net's pins with their cells' masters and places, to find the nets
-# that the repair and the legalizer change
-proc net_pins {block} {
-  set found [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    dict set found [$net getName] [lsort $pins]
-  }
-  return $found
-}
-
 set masters_before [dict create]
 foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
 set pins_before [net_pins $block]
-global_route -start_incremental
+utl::info FLW 953 [format "eco: setup margin %s ps, hold margin %s ps, at most %s%% new buffers" \
+  $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_MAX_BUFFER_PERCENT)]
 
-# Repair stops at the endpoints within the margin, and the buffer cap
-# bounds the new cells. Running into the cap (RSZ-0060) keeps what was
-# done and is reported.
-set setup_margin $::env(ECO_SETUP_MARGIN)
-set hold_margin  $::env(ECO_HOLD_MARGIN)
-set buffer_cap   $::env(ECO_MAX_BUFFER_PERCENT)
-utl::info FLW 957 [format "eco: setup margin %s ps, hold margin %s ps, at most %s%% new buffers (%d cells)" \
-  $setup_margin $hold_margin $buffer_cap [expr {int([dict size $masters_before] * $buffer_cap / 100.0)}]]
-
-proc repair_within_cap {args} {
-  if {[catch {repair_timing {*}$args} message]} {
-    if {$message ne "RSZ-0060"} { error $message $::errorInfo }
-    utl::warn FLW 958 "eco: repair_timing $args stopped at the buffer cap"
+proc repair_mode {mode setup} {
+  load_mode $mode
+  if {$setup} {
+    repair_within_cap -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)
   }
+  repair_hold
 }
 
-repair_within_cap -setup -setup_margin $setup_margin -max_buffer_percent $buffer_cap -verbose
-
-set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-unset_dont_use $hold_cells
-repair_within_cap -hold -hold_margin $hold_margin -max_buffer_percent $buffer_cap -verbose
-set_dont_use $hold_cells
-
-# ------------------------------------------------------------------
-# Placement
-# ------------------------------------------------------------------
-# Cells that the repair left alone are locked, so the legalizer moves only
-# new and resized cells.
-set added 0
-set resized 0
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters_before $name]} {
-    incr added
-  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-    incr resized
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+# The flow's port buffering skips inputs under case analysis, so run 14's
+# test_mode port drove 13 pins across 90 x 110 um itself (0.349 ns of slew
+# at SS against 0.32). Every input port that drives more than one buffer's
+# input gets a buffer at its pin.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk reg_clk}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name [$bterm getName]_eco_buffer \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  utl::info FLW 962 "eco: port buffer on [$bterm getName], which drove [llength $iterms] pins"
 }
-set removed [expr {[dict size $masters_before] + $added - [llength [$block getInsts]]}]
 
+# Slew and capacitance first, with the mode pins free, since case
+# analysis on test_mode hides its own net from the check. The margins are
+# the flow's.
+load_mode func
+unset_case_analysis $mode_ports
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+repair_mode func 1
+repair_mode bist 1
+repair_mode func 1
+
+# ------------------------------------------------------------------
+# Placement and global route of the changes
+# ------------------------------------------------------------------
+set locked [lock_unchanged $block $masters_before]
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# ------------------------------------------------------------------
-# Routing
-# ------------------------------------------------------------------
-# The detailed router keeps any wire it finds, so each net whose pins
-# changed or moved loses its wire and is routed again.
-set changed 0
-set unwired 0
-dict for {name pins} [net_pins $block] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
-  incr changed
+set changed [changed_nets $block $pins_before]
+foreach name $changed {
   set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unwired
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+lassign [cell_changes $block $masters_before] added resized removed
+utl::info FLW 957 "eco func/bist: $added cells added, $resized resized, $removed removed, [llength $changed] nets to route"
+
+write_db $::env(RESULTS_DIR)/6_0_eco_func.odb
+
+set summary [open $::env(REPORTS_DIR)/6_0_eco_func.rpt w]
+puts $summary "ECO func and bist on [file tail $::env(ECO_START_ODB)], figures before repair from sign-off's SPEF"
+foreach mode $modes {
+  foreach name {setup hold_slow hold_fast} {
+    lassign [dict get $before $mode $name] worst tns
+    puts $summary [format "%-6s %-10s WNS %8.1f ps  TNS %9.1f ps" $mode $name $worst $tns]
   }
 }
-utl::info FLW 959 "eco: $added cells added, $resized resized, $removed removed, $changed nets changed, $unwired of them lose their wires"
-global_route -end_incremental
-
-set_thread_count $::env(NUM_CORES)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-
-# Rerouted long nets can break the antenna rules again.
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr antenna_rounds
-}
-if {![design_is_routed -verbose]} {
-  utl::error FLW 960 "eco: nets are left unrouted"
-}
-set route_drc [detailed_route_num_drvs]
-set diodes [expr {[llength [$block getInsts]] - [dict size $masters_before] + $removed - $added}]
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# ------------------------------------------------------------------
-# Figures after the ECO
-# ------------------------------------------------------------------
-# The routed result is extracted with the platform's rules, as sign-off
-# extracts it, and read for each corner as before repair.
-if {$parasitics eq "estimate"} {
-  load_parasitics estimate {}
-  report_figures "after (estimate):"
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set extracted $::env(RESULTS_DIR)/6_0_eco.spef
-write_spef $extracted
-file delete $::env(DESIGN_NAME).totCap
-load_parasitics spef [dict create slow $extracted fast $extracted]
-report_figures "after (extracted):"
-utl::info FLW 961 "eco: $added cells added by repair and $diodes antenna diodes, $route_drc violations left by detailed route after $antenna_rounds antenna rounds"
+puts $summary "cells added $added, resized $resized, removed $removed, nets changed [llength $changed]"
+puts $summary [format "run time %.1f min" [expr {([clock seconds] - $eco_start) / 60.0}]]
+close $summary

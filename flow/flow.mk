@@ -57,11 +57,13 @@ finish: cts
 # ------------------------------------------------------------------
 # Timing ECO
 # ------------------------------------------------------------------
-# flow/eco.tcl repairs the routed database of base and writes 6_1_fill.odb
-# and .sdc of the variant eco, which ORFS then finishes as usual. The
-# variant starts from copies of base's results up to the route, so ORFS
-# takes it as built to that point. The parasitics are sign-off's own from
-# the last full run, when they are newer than the database.
+# flow/eco.tcl repairs the routed database of base in func and bist, and
+# flow/eco_shift.tcl in shift in a session of its own; it then routes the
+# nets that either changed and writes 6_1_fill.odb and .sdc of the variant
+# eco, which ORFS then finishes as usual. The variant starts from copies of
+# base's results up to the route, so ORFS takes it as built to that point.
+# The parasitics are sign-off's own from the last full run and must be
+# newer than the database.
 #
 # Sign-off reads the variant when [files] odb and gds name
 # build/flow/results/asap7/plcr/eco/6_final.odb and 6_final.gds. The synth
@@ -72,15 +74,23 @@ ECO_PARASITICS         ?= build/signoff/full/parasitics
 ECO_SETUP_MARGIN       ?= 0
 ECO_HOLD_MARGIN        ?= 10
 ECO_MAX_BUFFER_PERCENT ?= 1
+ECO_ARGS = ECO_START_ODB=$(abspath $(FLOW_RESULTS)/6_final.odb) ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
+           ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT)
 
-eco: finish
+# An existing routed database counts as built. Through finish, ORFS would
+# rebuild base whenever a source is newer than its results.
+$(FLOW_RESULTS)/6_final.odb:
+	$(ORFS) finish
+
+eco: $(FLOW_RESULTS)/6_final.odb
 	$(if $(filter base,$(ECO_VARIANT)),$(error ECO_VARIANT must differ from base))
 	rm -rf $(foreach folder,results logs reports objects,$(FLOW_WORK)/$(folder)/asap7/plcr/$(ECO_VARIANT))
 	mkdir -p $(ECO_RESULTS)
 	find $(FLOW_RESULTS) -maxdepth 1 -type f ! -name '6_*' -exec cp -p {} $(ECO_RESULTS) \;
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_START_ODB=$(abspath $(FLOW_RESULTS)/6_final.odb) ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT)
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_func $(ECO_ARGS)
+	test -s $(ECO_RESULTS)/6_0_eco_func.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift $(ECO_ARGS)
+	test -s $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 

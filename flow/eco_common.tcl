@@ -1,0 +1,115 @@
+# ------------------------------------------------------------------
+# eco_common.tcl  Procedures shared by the two ECO sessions
+# ------------------------------------------------------------------
+
+# Sign-off writes one SPEF a corner. One older than the starting database
+# belongs to an earlier layout and stops the ECO.
+proc eco_spef_files {} {
+  set files [dict create slow $::env(ECO_PARASITICS)/SS.spef fast $::env(ECO_PARASITICS)/FF.spef]
+  dict for {corner spef} $files {
+    if {![file exists $spef]} {
+      utl::error FLW 950 "eco: $spef is missing"
+    }
+    if {[file mtime $spef] < [file mtime $::env(ECO_START_ODB)]} {
+      utl::error FLW 951 "eco: $spef is older than $::env(ECO_START_ODB)"
+    }
+  }
+  return $files
+}
+
+# The estimate comes first, so that the nets that repair changes are
+# estimated from global route; every other net takes sign-off's extraction.
+proc eco_parasitics {} {
+  estimate_parasitics -global_routing
+  dict for {corner spef} [eco_spef_files] { read_spef -corner $corner $spef }
+}
+
+# setup at the slow corner, hold at both
+proc mode_figures {} {
+  set figures [dict create]
+  foreach {name corner min_max} {setup slow max hold_slow slow min hold_fast fast min} {
+    dict set figures $name [list [sta::worst_slack -corner $corner -$min_max] [sta::total_negative_slack -corner $corner -$min_max]]
+  }
+  return $figures
+}
+
+proc report_mode {label mode figures} {
+  foreach name {setup hold_slow hold_fast} {
+    lassign [dict get $figures $name] worst tns
+    utl::info FLW 952 [format "eco %-6s %-5s %-9s WNS %8.1f ps  TNS %9.1f ps" $label $mode $name $worst $tns]
+  }
+}
+
+# Running into the buffer cap (RSZ-0060) keeps what was done and is
+# reported.
+proc repair_within_cap {args} {
+  if {[catch {repair_timing {*}$args} message]} {
+    if {$message ne "RSZ-0060"} { error $message $::errorInfo }
+    utl::warn FLW 954 "eco: repair_timing $args stopped at the buffer cap"
+  }
+}
+
+# Hold may use the delay cells HB1xp67 to HB4xp67, which the platform's
+# *xp* pattern bars with the weak cells.
+proc repair_hold {} {
+  set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+  unset_dont_use $hold_cells
+  repair_within_cap -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)
+  set_dont_use $hold_cells
+}
+
+# ------------------------------------------------------------------
+# Changes
+# ------------------------------------------------------------------
+proc net_pins {block} {
+  set found [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
+proc changed_nets {block pins_before} {
+  set changed {}
+  dict for {name pins} [net_pins $block] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+    lappend changed $name
+  }
+  return $changed
+}
+
+# Cells that the repair left alone are locked, so the legalizer moves only
+# new and resized cells.
+proc lock_unchanged {block masters_before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} continue
+    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  return $locked
+}
+
+proc cell_changes {block masters_before} {
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+      incr added
+    } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+  set removed [expr {[dict size $masters_before] + $added - [llength [$block getInsts]]}]
+  return [list $added $resized $removed]
+}
