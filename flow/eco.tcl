@@ -79,10 +79,21 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
   set iterms [$net getITerms]
   if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+  # insert_buffer crashes in the legalizer here (dpl pointOffMacro), so
+  # the buffer is made in the database and legalized with the rest
+  set name [$bterm getName]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_eco_buffer]
+  set output [odb::dbNet_create $block ${name}_eco_buffered]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
   lassign [$bterm getFirstPinLocation] found x y
-  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name [$bterm getName]_eco_buffer \
-    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-  utl::info FLW 962 "eco: port buffer on [$bterm getName], which drove [llength $iterms] pins"
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 962 "eco: port buffer on $name, which drove [llength $iterms] pins"
 }
 
 # Slew and capacitance first, with the mode pins free, since case
@@ -116,7 +127,7 @@ utl::info FLW 957 "eco func/bist: $added cells added, $resized resized, $removed
 write_db $::env(RESULTS_DIR)/6_0_eco_func.odb
 
 set summary [open $::env(REPORTS_DIR)/6_0_eco_func.rpt w]
-puts $summary "ECO func and bist on [file tail $::env(ECO_START_ODB)], figures before repair from sign-off's SPEF"
+puts $summary "ECO func and bist on [file tail $::env(ECO_START_ODB)], figures before repair from the extracted SPEF"
 foreach mode $modes {
   foreach name {setup hold_slow hold_fast} {
     lassign [dict get $before $mode $name] worst tns

@@ -2,10 +2,12 @@
 # eco_common.tcl  Procedures shared by the two ECO sessions
 # ------------------------------------------------------------------
 
-# Sign-off writes one SPEF a corner. One older than the starting database
-# belongs to an earlier layout and stops the ECO.
+# ASAP7 has one set of extraction rules, so one SPEF serves both corners.
+# The flow's 6_final.spef equals sign-off's SS.spef and FF.spef but for the
+# date line (run 14). One older than the starting database belongs to an
+# earlier layout and stops the ECO.
 proc eco_spef_files {} {
-  set files [dict create slow $::env(ECO_PARASITICS)/SS.spef fast $::env(ECO_PARASITICS)/FF.spef]
+  set files [dict create slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)]
   dict for {corner spef} $files {
     if {![file exists $spef]} {
       utl::error FLW 950 "eco: $spef is missing"
@@ -18,7 +20,7 @@ proc eco_spef_files {} {
 }
 
 # The estimate comes first, so that the nets that repair changes are
-# estimated from global route; every other net takes sign-off's extraction.
+# estimated from global route; every other net takes the extraction of the routed database.
 proc eco_parasitics {} {
   estimate_parasitics -global_routing
   dict for {corner spef} [eco_spef_files] { read_spef -corner $corner $spef }

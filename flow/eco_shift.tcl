@@ -109,7 +109,7 @@ read_spef -corner fast $extracted
 set after [mode_figures]
 
 set summary [open $::env(REPORTS_DIR)/6_0_eco_shift.rpt w]
-puts $summary "ECO shift and routing: before from sign-off's SPEF, after from the platform's extraction"
+puts $summary "ECO shift and routing: before from the extracted SPEF of the routed database, after from a new extraction"
 foreach name {setup hold_slow hold_fast} {
   lassign [dict get $before $name] worst_before tns_before
   lassign [dict get $after $name] worst_after tns_after

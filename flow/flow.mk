@@ -62,19 +62,20 @@ finish: cts
 # nets that either changed and writes 6_1_fill.odb and .sdc of the variant
 # eco, which ORFS then finishes as usual. The variant starts from copies of
 # base's results up to the route, so ORFS takes it as built to that point.
-# The parasitics are sign-off's own from the last full run and must be
-# newer than the database.
+# The parasitics are the flow's extraction of the routed database, which
+# sign-off's equals.
 #
 # Sign-off reads the variant when [files] odb and gds name
 # build/flow/results/asap7/plcr/eco/6_final.odb and 6_final.gds. The synth
 # netlist stays base's 1_2_yosys.v, since the ECO changes no function.
 ECO_VARIANT            ?= eco
 ECO_RESULTS             = $(FLOW_WORK)/results/asap7/plcr/$(ECO_VARIANT)
-ECO_PARASITICS         ?= build/signoff/full/parasitics
+ECO_SPEF_SLOW          ?= $(FLOW_RESULTS)/6_final.spef
+ECO_SPEF_FAST          ?= $(FLOW_RESULTS)/6_final.spef
 ECO_SETUP_MARGIN       ?= 0
 ECO_HOLD_MARGIN        ?= 10
 ECO_MAX_BUFFER_PERCENT ?= 1
-ECO_ARGS = ECO_START_ODB=$(abspath $(FLOW_RESULTS)/6_final.odb) ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
+ECO_ARGS = ECO_START_ODB=$(abspath $(FLOW_RESULTS)/6_final.odb) ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
            ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT)
 
 # An existing routed database counts as built. Through finish, ORFS would
