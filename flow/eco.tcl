@@ -25,6 +25,42 @@ set handle [open $::env(RESULTS_DIR)/6_0_eco_start.pins w]
 puts $handle [net_pins $block]
 close $handle
 
+set masters_before [dict create]
+foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
+set pins_before [net_pins $block]
+
+global_route -start_incremental
+# The flow's port buffering skips inputs under case analysis, so run 14's
+# test_mode port drove 13 pins across 90 x 110 um itself (0.349 ns of slew
+# at SS against 0.32). Every input port that drives more than one pin gets a
+# buffer at its pin, globally routed before the parasitics are read.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk reg_clk}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] <= 1} continue
+  # insert_buffer crashes in the legalizer here (dpl pointOffMacro), so
+  # the buffer is made in the database and legalized with the rest
+  set name [$bterm getName]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_eco_buffer]
+  set output [odb::dbNet_create $block ${name}_eco_buffered]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 962 "eco: port buffer on $name, which drove [llength $iterms] pins"
+}
+set locked [lock_unchanged $block $masters_before]
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+global_route -end_incremental
 global_route -start_incremental
 eco_parasitics
 
@@ -55,9 +91,6 @@ foreach mode $modes {
 # ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
-set masters_before [dict create]
-foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
-set pins_before [net_pins $block]
 utl::info FLW 953 [format "eco: setup margin %s ps, hold margin %s ps, at most %s%% new buffers" \
   $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_MAX_BUFFER_PERCENT)]
 
@@ -67,33 +100,6 @@ proc repair_mode {mode setup} {
     repair_within_cap -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)
   }
   repair_hold
-}
-
-# The flow's port buffering skips inputs under case analysis, so run 14's
-# test_mode port drove 13 pins across 90 x 110 um itself (0.349 ns of slew
-# at SS against 0.32). Every input port that drives more than one buffer's
-# input gets a buffer at its pin.
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk reg_clk}} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
-  # insert_buffer crashes in the legalizer here (dpl pointOffMacro), so
-  # the buffer is made in the database and legalized with the rest
-  set name [$bterm getName]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_eco_buffer]
-  set output [odb::dbNet_create $block ${name}_eco_buffered]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  lassign [$bterm getFirstPinLocation] found x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 962 "eco: port buffer on $name, which drove [llength $iterms] pins"
 }
 
 # Slew and capacitance first, with the mode pins free, since case
