@@ -29,7 +29,8 @@ set masters_before [dict create]
 foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
 set pins_before [net_pins $block]
 
-global_route -start_incremental
+eco_global_route
+
 # The flow's port buffering skips inputs under case analysis, so run 14's
 # test_mode port drove 13 pins across 90 x 110 um itself (0.349 ns of slew
 # at SS against 0.32). Every input port that drives more than one pin gets a

@@ -26,6 +26,17 @@ proc eco_parasitics {} {
   dict for {corner spef} [eco_spef_files] { read_spef -corner $corner $spef }
 }
 
+# The guides stored with the routed database do not rebuild every net's
+# global route (RSZ-0074 on a net that no ECO step touched), so the
+# session routes globally afresh; the detailed wires stay as they are.
+proc eco_global_route {} {
+  if {[info exists ::env(FASTROUTE_TCL)] && [file exists $::env(FASTROUTE_TCL)]} {
+    source $::env(FASTROUTE_TCL)
+  }
+  global_route -allow_congestion
+  global_route -start_incremental
+}
+
 # setup at the slow corner, hold at both
 proc mode_figures {} {
   set figures [dict create]

@@ -13,7 +13,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
-global_route -start_incremental
+eco_global_route
 eco_parasitics
 
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which

@@ -19,6 +19,11 @@ ORFS = TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/plcr/base
 
+# The final database is the ECO stage's (variant eco, see below). The own
+# checks and scripts read it through PLCR_RESULTS.
+FINAL_RESULTS = $(FLOW_WORK)/results/asap7/plcr/$(ECO_VARIANT)
+export PLCR_RESULTS = $(FINAL_RESULTS)
+
 .PHONY: synth floorplan place cts global-route route finish eco scan-chains check-floorplan picture-place picture-route
 
 synth:
@@ -81,9 +86,11 @@ ECO_ARGS = ECO_START_ODB=$(abspath $(FLOW_RESULTS)/6_final.odb) ECO_SPEF_SLOW=$(
 # An existing routed database counts as built. Through finish, ORFS would
 # rebuild base whenever a source is newer than its results.
 $(FLOW_RESULTS)/6_final.odb:
-	$(ORFS) finish
+	$(MAKE) --no-print-directory finish
 
-eco: $(FLOW_RESULTS)/6_final.odb
+eco: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl flow/eco_shift.tcl flow/eco_common.tcl
 	$(if $(filter base,$(ECO_VARIANT)),$(error ECO_VARIANT must differ from base))
 	rm -rf $(foreach folder,results logs reports objects,$(FLOW_WORK)/$(folder)/asap7/plcr/$(ECO_VARIANT))
 	mkdir -p $(ECO_RESULTS)
@@ -96,8 +103,8 @@ eco: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # Chain order for the hand-off, traced on the final database
-scan-chains: finish
-	PLCR_ODB=$(FLOW_RESULTS)/6_final.odb PLCR_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
+scan-chains: eco
+	PLCR_ODB=$(FINAL_RESULTS)/6_final.odb PLCR_CHAINS=$(FINAL_RESULTS)/scan_chains.txt \
 	  openroad -no_init -no_splash -exit scripts/write_scan_chains.tcl
 
 check-floorplan: place
@@ -111,7 +118,7 @@ picture-place: place
 	convert $(FLOW_WORK)/place.png -resize 800x -colors 64 doc/images/plcr_placed.png
 
 # Layout picture of the routed block
-picture-route: finish
-	PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE_PNG=$(FLOW_WORK)/route.png QT_QPA_PLATFORM=offscreen \
+picture-route: eco
+	PICTURE_ODB=$(FINAL_RESULTS)/6_final.odb PICTURE_PNG=$(FLOW_WORK)/route.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash scripts/layout_picture.tcl
 	convert $(FLOW_WORK)/route.png -resize 800x -colors 64 doc/images/plcr_routed.png

@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------
 # handoff.mk  Views of plcr for chip integration
 # ------------------------------------------------------------------
-# Every view comes from the final database in FLOW_RESULTS and from the
+# Every view comes from the final database in FINAL_RESULTS and from the
 # parasitics of the sign-off run that judged it. The targets depend on
 # those files alone, so an existing database is never rebuilt here
 # (flow.mk builds a missing one).
@@ -9,8 +9,8 @@ HANDOFF_DIR        ?= build/handoff
 HANDOFF_PARASITICS ?= build/signoff/full/parasitics
 HANDOFF_REPORT     ?= $(dir $(patsubst %/,%,$(HANDOFF_PARASITICS)))report.json
 HANDOFF_WORK        = $(HANDOFF_DIR)/work
-HANDOFF_ODB         = $(FLOW_RESULTS)/6_final.odb
-HANDOFF_GDS         = $(FLOW_RESULTS)/6_final.gds
+HANDOFF_ODB         = $(FINAL_RESULTS)/6_final.odb
+HANDOFF_GDS         = $(FINAL_RESULTS)/6_final.gds
 HANDOFF_MODES       = func bist shift
 HANDOFF_CORNERS     = SS FF
 HANDOFF_OPENROAD    = FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp openroad -no_init -no_splash -threads 3 -exit

@@ -54,7 +54,7 @@ check-port-skew:
 # come from, not these files.
 OWN_CHECKS  += check-lef check-liberty
 OWN_STA      = $(OWN_ENV) sta -no_init -no_splash -exit
-OWN_HANDOFF  = PLCR_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v PLCR_LEF=$(HANDOFF_DIR)/plcr.lef \
+OWN_HANDOFF  = PLCR_NETLIST=$(FINAL_RESULTS)/1_2_yosys.v PLCR_LEF=$(HANDOFF_DIR)/plcr.lef \
                PLCR_LIB_SS=$(HANDOFF_DIR)/plcr_SS.lib PLCR_LIB_FF=$(HANDOFF_DIR)/plcr_FF.lib
 
 .PHONY: check-lef check-liberty

@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------
 # integration.mk  Integration figures from the routed database
 # ------------------------------------------------------------------
-INTEGRATION_ODB        ?= $(FLOW_RESULTS)/6_final.odb
+INTEGRATION_ODB        ?= $(FINAL_RESULTS)/6_final.odb
 INTEGRATION_PARASITICS ?= build/signoff/full/parasitics
 INTEGRATION_WORK       ?= build/integration
 INTEGRATION_RUN        ?=

@@ -12,7 +12,7 @@ source [file dirname [info script]]/own_check.tcl
 
 set start_target_pct 53.0
 set start_tolerance_pct 1.0
-set results build/flow/results/asap7/plcr/base
+set results [expr {[info exists ::env(PLCR_RESULTS)] ? $::env(PLCR_RESULTS) : "build/flow/results/asap7/plcr/base"}]
 
 set config_file [expr {[info exists ::env(PLCR_CONFIG)] ? $::env(PLCR_CONFIG) : "flow/config.mk"}]
 set settings [dict create]

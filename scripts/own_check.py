@@ -10,7 +10,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build" / "own_checks"
-RESULTS = ROOT / "build" / "flow" / "results" / "asap7" / "plcr" / "base"
+RESULTS = ROOT / os.environ.get("PLCR_RESULTS", "build/flow/results/asap7/plcr/base")
 
 
 class Check:

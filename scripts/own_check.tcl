@@ -60,12 +60,12 @@ proc um {value} {
 # Database and Liberty
 # ------------------------------------------------------------------
 # own_database FALLBACK... picks PLCR_ODB if given, else the first of the
-# flow results that exists.
+# final results (PLCR_RESULTS, else base) that exists.
 proc own_database {args} {
   if {[info exists ::env(PLCR_ODB)] && $::env(PLCR_ODB) ne ""} {
     return $::env(PLCR_ODB)
   }
-  set results build/flow/results/asap7/plcr/base
+  set results [expr {[info exists ::env(PLCR_RESULTS)] ? $::env(PLCR_RESULTS) : "build/flow/results/asap7/plcr/base"}]
   foreach stage $args {
     if {[file exists $results/$stage.odb]} { return $results/$stage.odb }
   }

@@ -4,7 +4,7 @@
 # make test-results [TEST_NETLIST=FILE] [TEST_CHAINS=FILE] [TEST_OUT=DIR]
 # Each run writes its log to TEST_OUT, and the target fails if any run
 # failed or could not run. runs/test_results.rst records the results.
-TEST_NETLIST ?= build/flow/results/asap7/plcr/base/6_final.v
+TEST_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 TEST_CHAINS  ?= $(dir $(TEST_NETLIST))scan_chains.txt
 TEST_OUT     ?= build/test_results
 TEST_THREADS  = 3
