@@ -19,16 +19,17 @@ proc eco_spef_files {} {
   return $files
 }
 
-# The estimate comes first, so that the nets that repair changes are
-# estimated from global route; every other net takes the extraction of the routed database.
+# The estimate comes first, so that the nets that repair changes get
+# wires; every other net takes the extraction of the routed database. It
+# is made from placement, since repair_design cannot build a tree from the
+# global route of one untouched net (RSZ-0074, run 14).
 proc eco_parasitics {} {
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
   dict for {corner spef} [eco_spef_files] { read_spef -corner $corner $spef }
 }
 
-# The guides stored with the routed database do not rebuild every net's
-# global route (RSZ-0074 on a net that no ECO step touched), so the
-# session routes globally afresh; the detailed wires stay as they are.
+# The session routes globally afresh for the guides of the nets that it
+# changes; the detailed wires stay as they are.
 proc eco_global_route {} {
   if {[info exists ::env(FASTROUTE_TCL)] && [file exists $::env(FASTROUTE_TCL)]} {
     source $::env(FASTROUTE_TCL)
