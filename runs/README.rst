@@ -62,6 +62,10 @@ Run  Stage      RTL             WNS (ps)  TNS (ps)   Hold      Overflow  DRC    
 12   sign-off   a67d49a         +27.7     0          -59.3     n/a       0      4,482
 13   cts        a67d49a         -4.2      n/a        +11.1     n/a       n/a    n/a
 13   grt        a67d49a         +0.4      0          +19.5     0         n/a    n/a
+14   cts        a67d49a         +14.8     0          +11.3     n/a       n/a    n/a
+14   grt        a67d49a         +4.1      0          n/a       0         n/a    n/a
+14   route      a67d49a         n/a       n/a        n/a       n/a       0      n/a
+14   sign-off   a67d49a         +46.8     0          -16.8     n/a       0      4,475
 ===  =========  ==============  ========  =========  ========  ========  =====  ==========
 
 Runs 11 and 12 give the flow's own figures up to global route (the tree's
@@ -625,3 +629,110 @@ those inputs on ``reg_clk``, while the shift mode times them on ``clk``,
 which reaches the flops through the clock mux, so the shift repair of
 3.17 did not see them. Port skew is the subject of run 13 (3.18). Every
 other group passed, lock included.
+
+3.21 Clock arrival by register group (runs 12 to 14)
+----------------------------------------------------
+
+``scripts/clock_groups.tcl`` walks the tree up from every register and
+SRAM clock pin and reports the arrival at SS per group: ungated registers
+on core ports, other ungated registers, registers behind a clock gate,
+SRAM clock pins and the register-port flops behind the clock mux. It was
+run on run 12's final database with sign-off's SS SPEF, and with the
+placement estimate on the same database and on the CTS results of runs 13
+and 14. Arrivals include the 5% late derate of the SDC, which sign-off's
+port-skew figures leave out.
+
+==========================  ============  ============  ============  ============
+Group (SS, mean ps)         Run 12 SPEF   Run 12 est.   Run 13 est.   Run 14 est.
+==========================  ============  ============  ============  ============
+Port registers (ungated)    345.5         387.1         370.5         349.5
+Other ungated registers     335.8         376.2         359.6         340.5
+Gated registers             288.7         311.6         311.6         333.8
+SRAM clock pins             294.1         332.3         314.8         294.3
+All clk registers           295.1         320.2         318.1         335.0
+Port registers after mean   +50.4         +66.9         +52.4         +14.5
+Spread of all clk registers 82.0          104.8         88.2          70.3
+==========================  ============  ============  ============  ============
+
+The ungated registers, which hold every core port, sat two delay buffers
+below the tree builder's balance point and came out 57 ps after the gated
+ones once routed. Run 13's trim took one of them out, by a figure that the
+CTS step measured as 17 ps before the mean; the standalone estimate of the
+same tree puts the port registers 52 ps after it, so the in-step measure
+was wrong and the trim too small. The flow now takes out every delay
+buffer that feeds ungated registers only (two in run 14). Their loads then
+hang on the trunk, which slows the trunk by about 20 ps for every
+register, so the gated ones move with it and the groups meet within 16 ps
+in the estimate. Since the estimate put the ungated group 17 ps further
+from the mean than the extraction did in run 12, the port registers are
+expected close to the mean once routed.
+
+The clock slew miss of run 12 came from a leaf buffer that the tree
+builder left at its branch point, at x = 176 um, beside a dummy load
+(``clkload271``), driving 14 to 17 refill stage-6 registers at x = 204 to
+227 um across an SRAM channel. The flow now moves every leaf buffer that
+sits more than 10 um from the centre of its registers to that centre,
+with its dummy loads (69 in run 14). The worst estimated clock-pin slew at
+TT fell from 106.5 ps on run 12's tree (66.5 ps at sign-off) to 29.0 ps,
+and no pin is over 50 ps. A first try that skipped leaves with a dummy
+load moved 19 and left that leaf at 84 ps.
+
+Hold repair after the tree added 3,348 cells in run 14 (+1.8% area),
+against 850 (+2.0%) in run 11: more and smaller delay cells for a similar
+area. The shift-mode pass of ``flow/shift_hold.tcl`` added 490 more for
+244 endpoints, most of them into the register-port flops with their 60 ps
+of added uncertainty, and left +13.7 ps in its estimate.
+
+3.22 Run 14: clean build with the tree and shift fixes
+-----------------------------------------------------
+
+Run 14 was built by ``make finish`` in a clean clone of commit ``8b5b459``
+with 8 threads. Its first tree left the stage-6 leaf of 3.21 unmoved, so
+the CTS step and everything after it were built again at ``8885bfd``
+from the same placement (the later commits change no flow input before
+the tree). Detailed routing took eight passes (11,767, 1,688, 1,196, 53,
+7, 6, 6 and 0 violations, about an hour), global route had no overflow.
+``make signoff`` then ran in the same clone at ``f9fc97f``, where the
+flow was up to date::
+
+    OPEN  electrical   10 of 19 items passed, 323 s
+            fail slew/func/SS: 21 pins over; worst _32163_/A 0.3492 ns (at most 0.32), _30136_/A 0.3492 ns (at most 0.32)
+            fail slew/func/TT: 9 pins over; worst u_ds.u_pipe.u_refill.stage6_excess_base[8]$_DFF_P_/SE 0.3237 ns (at most 0.32), ...
+            fail slew/func/FF: 18 pins over; worst u_ds.u_pipe.u_refill.stage6_excess_base[8]$_DFF_P_/SE 0.3346 ns (at most 0.32), ...
+    OPEN  slack        51 of 54 items passed, 325 s
+            fail hold/shift/SS: -0.016786 ns (at least 0), scan_in[13] to u_reg_port.u_done_sync.stage1$_DFF_P_/SI; 2 of 9800 endpoints miss
+    FAIL  clocks       21 of 23 items passed, 879 s
+            fail pending/port_skew/*: nothing fails under the pending row plcr:clocks:port_skew/*: remove the row
+            fail pending/slew/*: nothing fails under the pending row plcr:clocks:slew/*: remove the row
+    FAIL  record       20 of 21 items passed, 0 s
+            fail hold_slack_ns: -0.016786, recorded as -0.059268 (within 0.02)
+    SIGNOFF FAIL plcr (not signed off): 24 passed; failed: clocks, record; open: slack, electrical
+
+Port skew and clock slew now pass, so their pending rows are removed. The
+table compares the two routed runs.
+
+===========================  ======================  ======================
+Item                         Run 12                  Run 14
+===========================  ======================  ======================
+Worst setup (ps)             +27.7                   +46.8
+Hold in shift (SS)           -59.3 ps, 44 ends       -16.8 ps, 2 ends
+Port skew, clk (SS)          55.2 ps, 77 over        15.3 ps, 0 over
+Port skew, clk (TT, FF)      48.2, 43.8 ps           10.5, 9.8 ps
+Clock slew (TT)              66.5 ps, 16 pins        32.7 ps, 0 pins
+Electrical slew (SS)         10 pins, 0.360 ns       21 pins, 0.349 ns
+Cell area (um2)              4,481.6                 4,475.4
+Power (mW)                   108.87                  108.8
+===========================  ======================  ======================
+
+The slew and capacitance margins did not reach the ``test_mode`` net,
+because the net is driven by the port itself: ORFS's port buffering skips
+an input under case analysis, and repair_design leaves a net that a port
+drives alone. It spans 90 x 110 um to 13 pins. The other slew misses (TT
+and FF) are on the ``SE`` pins behind one scan-enable buffer of 71 loads
+(``place5327``), which the placement repair built and which no later
+estimate put over its limit. The two shift misses are the chain heads of
+``scan_in[13]`` and ``scan_in[11]`` into the register-port flops: the
+routed mux branch came out later again than the 60 ps that the shift
+pass allowed. ``record`` fails because the hold figure moved by more than
+its tolerance since run 12's record; the record is renewed with the
+released run. The ECO stage (3.23) takes up the slew and hold misses.
