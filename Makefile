@@ -30,7 +30,7 @@ early: place
 # ------------------------------------------------------------------
 # Full sign-off: every group in every mode, then the own checks
 # ------------------------------------------------------------------
-signoff: eco
+signoff: finish
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/full; status=$$?; \
 	$(MAKE) --no-print-directory scan-chains || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \

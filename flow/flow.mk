@@ -19,9 +19,11 @@ ORFS = TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/plcr/base
 
-# The final database is the ECO stage's (variant eco, see below). The own
-# checks and scripts read it through PLCR_RESULTS.
-FINAL_RESULTS = $(FLOW_WORK)/results/asap7/plcr/$(ECO_VARIANT)
+# The final database is base's. The ECO stage (variant eco, below) has not
+# yet routed to the end (runs/README.rst, 3.23), so make signoff does not
+# use it. The own checks and scripts read the final results through
+# PLCR_RESULTS.
+FINAL_RESULTS = $(FLOW_RESULTS)
 export PLCR_RESULTS = $(FINAL_RESULTS)
 
 .PHONY: synth floorplan place cts global-route route finish eco scan-chains check-floorplan picture-place picture-route
@@ -103,7 +105,7 @@ $(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl flow/eco_sh
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # Chain order for the hand-off, traced on the final database
-scan-chains: eco
+scan-chains: finish
 	PLCR_ODB=$(FINAL_RESULTS)/6_final.odb PLCR_CHAINS=$(FINAL_RESULTS)/scan_chains.txt \
 	  openroad -no_init -no_splash -exit scripts/write_scan_chains.tcl
 
@@ -118,7 +120,7 @@ picture-place: place
 	convert $(FLOW_WORK)/place.png -resize 800x -colors 64 doc/images/plcr_placed.png
 
 # Layout picture of the routed block
-picture-route: eco
+picture-route: finish
 	PICTURE_ODB=$(FINAL_RESULTS)/6_final.odb PICTURE_PNG=$(FLOW_WORK)/route.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash scripts/layout_picture.tcl
 	convert $(FLOW_WORK)/route.png -resize 800x -colors 64 doc/images/plcr_routed.png

@@ -11,7 +11,7 @@ source [file dirname [info script]]/own_check.tcl
 source [file dirname [info script]]/handoff_ports.tcl
 
 set lef_file [expr {[info exists ::env(PLCR_LEF)] ? $::env(PLCR_LEF) : "build/handoff/plcr.lef"}]
-set netlist [expr {[info exists ::env(PLCR_NETLIST)] ? $::env(PLCR_NETLIST) : "build/flow/results/asap7/plcr/eco/1_2_yosys.v"}]
+set netlist [expr {[info exists ::env(PLCR_NETLIST)] ? $::env(PLCR_NETLIST) : "build/flow/results/asap7/plcr/base/1_2_yosys.v"}]
 set config_file [expr {[info exists ::env(PLCR_CONFIG)] ? $::env(PLCR_CONFIG) : "flow/config.mk"}]
 set top_layer M7
 

@@ -10,7 +10,7 @@ set own_check_key liberty
 source [file dirname [info script]]/own_check.tcl
 source [file dirname [info script]]/handoff_ports.tcl
 
-set netlist [expr {[info exists ::env(PLCR_NETLIST)] ? $::env(PLCR_NETLIST) : "build/flow/results/asap7/plcr/eco/1_2_yosys.v"}]
+set netlist [expr {[info exists ::env(PLCR_NETLIST)] ? $::env(PLCR_NETLIST) : "build/flow/results/asap7/plcr/base/1_2_yosys.v"}]
 set models [dict create]
 foreach corner {SS FF} {
   set variable PLCR_LIB_$corner

@@ -2,7 +2,7 @@
 # integration_figures.tcl  Integration tables from the routed database
 # ------------------------------------------------------------------
 # Usage: openroad -no_init -no_splash -exit scripts/integration_figures.tcl
-#   PLCR_ODB          routed database (build/flow/results/asap7/plcr/eco/6_final.odb)
+#   PLCR_ODB          routed database (build/flow/results/asap7/plcr/base/6_final.odb)
 #   PLCR_PARASITICS   sign-off's SS.spef, TT.spef and FF.spef (build/signoff/full/parasitics)
 #   PLCR_LIBERTY      sign-off's rewritten Liberty (the parasitics' sibling liberty/)
 #   PLCR_RUN          the run that built the database, named in every table
@@ -23,7 +23,7 @@ proc fail {text} {
   exit 1
 }
 
-set odb         [env_or PLCR_ODB build/flow/results/asap7/plcr/eco/6_final.odb]
+set odb         [env_or PLCR_ODB build/flow/results/asap7/plcr/base/6_final.odb]
 set parasitics  [env_or PLCR_PARASITICS build/signoff/full/parasitics]
 set liberty     [env_or PLCR_LIBERTY [file dirname $parasitics]/liberty]
 set work        [env_or PLCR_WORK build/integration]
