@@ -66,6 +66,7 @@ Run  Stage      RTL             WNS (ps)  TNS (ps)   Hold      Overflow  DRC    
 14   grt        a67d49a         +4.1      0          n/a       0         n/a    n/a
 14   route      a67d49a         n/a       n/a        n/a       n/a       0      n/a
 14   sign-off   a67d49a         +46.8     0          -16.8     n/a       0      4,475
+14   eco        a67d49a         +46.8     0          -16.5     n/a       452    n/a
 ===  =========  ==============  ========  =========  ========  ========  =====  ==========
 
 Runs 11 and 12 give the flow's own figures up to global route (the tree's
@@ -565,7 +566,7 @@ ps), and setup fell to -23.7 ps after the tree, so the smaller target was
 kept. Run 13 was not routed in this session; whether the port registers
 meet sign-off's 50 ps is open until it is.
 
-3.19 Timing ECO stage (not run to the end)
+3.19 Timing ECO stage, first version (not run to the end)
 ------------------------------------------
 
 ``make eco`` (``flow/eco.tcl``) repairs setup at SS and hold at FF on the
@@ -637,22 +638,22 @@ other group passed, lock included.
 SRAM clock pin and reports the arrival at SS per group: ungated registers
 on core ports, other ungated registers, registers behind a clock gate,
 SRAM clock pins and the register-port flops behind the clock mux. It was
-run on run 12's final database with sign-off's SS SPEF, and with the
-placement estimate on the same database and on the CTS results of runs 13
-and 14. Arrivals include the 5% late derate of the SDC, which sign-off's
+run on the final databases of runs 12 and 14 with sign-off's SS SPEF, and
+with the placement estimate on run 12's final database and on the CTS
+results of runs 13 and 14. Arrivals include the 5% late derate of the SDC, which sign-off's
 port-skew figures leave out.
 
-==========================  ============  ============  ============  ============
-Group (SS, mean ps)         Run 12 SPEF   Run 12 est.   Run 13 est.   Run 14 est.
-==========================  ============  ============  ============  ============
-Port registers (ungated)    345.5         387.1         370.5         349.5
-Other ungated registers     335.8         376.2         359.6         340.5
-Gated registers             288.7         311.6         311.6         333.8
-SRAM clock pins             294.1         332.3         314.8         294.3
-All clk registers           295.1         320.2         318.1         335.0
-Port registers after mean   +50.4         +66.9         +52.4         +14.5
-Spread of all clk registers 82.0          104.8         88.2          70.3
-==========================  ============  ============  ============  ============
+==========================  ============  ============  ============  ============  ============
+Group (SS, mean ps)         Run 12 SPEF   Run 12 est.   Run 13 est.   Run 14 est.   Run 14 SPEF
+==========================  ============  ============  ============  ============  ============
+Port registers (ungated)    345.5         387.1         370.5         349.5         306.6
+Other ungated registers     335.8         376.2         359.6         340.5         302.7
+Gated registers             288.7         311.6         311.6         333.8         310.9
+SRAM clock pins             294.1         332.3         314.8         294.3         256.8
+All clk registers           295.1         320.2         318.1         335.0         310.1
+Port registers after mean   +50.4         +66.9         +52.4         +14.5         -3.5
+Spread of all clk registers 82.0          104.8         88.2          70.3          66.1
+==========================  ============  ============  ============  ============  ============
 
 The ungated registers, which hold every core port, sat two delay buffers
 below the tree builder's balance point and came out 57 ps after the gated
@@ -663,9 +664,12 @@ was wrong and the trim too small. The flow now takes out every delay
 buffer that feeds ungated registers only (two in run 14). Their loads then
 hang on the trunk, which slows the trunk by about 20 ps for every
 register, so the gated ones move with it and the groups meet within 16 ps
-in the estimate. Since the estimate put the ungated group 17 ps further
-from the mean than the extraction did in run 12, the port registers are
-expected close to the mean once routed.
+in the estimate. Routed and extracted, run 14's port registers came 3.5
+ps before the mean, and the spread of all clk registers fell from 82.0 to
+66.1 ps. The SRAM clock pins hang on the ungated branches, so they moved
+earlier with them: 54 ps before the registers' mean, against 1 ps in run
+12. That favours the read paths and costs the paths into the SRAMs, whose
+setup slack sign-off still passed (3.22).
 
 The clock slew miss of run 12 came from a leaf buffer that the tree
 builder left at its branch point, at x = 176 um, beside a dummy load
@@ -736,3 +740,78 @@ routed mux branch came out later again than the 60 ps that the shift
 pass allowed. ``record`` fails because the hold figure moved by more than
 its tolerance since run 12's record; the record is renewed with the
 released run. The ECO stage (3.23) takes up the slew and hold misses.
+
+3.23 ECO stage on run 14 (stopped in detailed routing)
+------------------------------------------------------
+
+The ECO stage now runs in two OpenROAD sessions, since the SDC helper of
+the sign-off command refuses to move a port's reference-pin input delay
+from ``reg_clk`` to ``clk`` within one session (and deleting the clock
+first crashes OpenSTA). ``flow/eco.tcl`` reads the routed database with
+its extracted SPEF, buffers every input port that drives more than one
+pin, repairs slew and capacitance with the flow's margins, then setup and
+hold in ``func`` and ``bist``, legalizes the new and resized cells with all
+others locked, and globally routes the changed nets.
+``flow/eco_shift.tcl`` loads ``plcr_shift.sdc`` alone, repairs hold, and
+detailed-routes every net that differs from the routed database. The
+flow's own ``6_final.spef`` of run 14 equals sign-off's ``SS.spef`` and
+``FF.spef`` but for the date line, so the stage reads it. Three earlier
+tries stopped at once: ``insert_buffer`` crashed in the legalizer
+(``dpl::Opendp::pointOffMacro``, so the port buffers are now made in the
+database), the first condition buffered 200 ports that drive one hold
+cell, and ``repair_design`` could not build a tree from the global route
+of one untouched net (RSZ-0074, so changed nets are now estimated from
+placement).
+
+``make eco NUM_CORES=8`` on run 14 (commit ``614d217``)::
+
+    [INFO FLW-0962] eco: port buffer on scan_en, which drove 4 pins
+    [INFO FLW-0962] eco: port buffer on test_mode, which drove 13 pins
+    [INFO FLW-0952] eco before func  setup     WNS     46.8 ps  TNS       0.0 ps
+    [INFO FLW-0952] eco before func  hold_fast WNS      6.7 ps  TNS       0.0 ps
+    [INFO RSZ-0034] Found 16 slew violations.
+    [INFO RSZ-0039] Resized 7 instances.
+    [INFO RSZ-0038] Inserted 11 buffers in 9 nets.
+    [INFO RSZ-0032] Inserted 5 hold buffers.
+    [INFO FLW-0957] eco func/bist: 18 cells added, 7 resized, 0 removed, 46 nets to route
+    [INFO FLW-0952] eco before shift hold_slow WNS    -16.5 ps  TNS     -29.6 ps
+    [INFO FLW-0952] eco before shift hold_fast WNS     -5.6 ps  TNS     -10.8 ps
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+    [INFO FLW-0955] eco: 54 nets differ from the routed database, 47 to route
+    [INFO DRT-0199]   Number of violations = 961.
+    [INFO DRT-0199]   Number of violations = 452.
+    [ERROR DRT-1231] Pin u_us.u_pipe.u_bank_mux.meter_word\[63\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_ds.u_pipe.stage9_subscriber\[5\]$_DFF_P_/D does not have access point
+
+The repair found what sign-off had found: the shift figures before repair
+(-16.5 ps at SS) match sign-off's -16.8 ps, and the slew misses were the
+two port nets and the scan-enable buffer. The detailed router did not
+keep to the 47 nets. Its first pass ran over the whole layout for 26
+minutes and left 961 violations, its second 452 after 18 minutes, and the
+third stopped with DRT-1231 on pins of two nets that the ECO had not
+touched, as the tool notes on ECOs describe. Both sessions begin with a
+fresh global route, whose guides differ from those that the layout was
+routed on, which is the likely reason that so much of the layout was
+reworked. The stage has therefore not produced a routed database, its
+router DRC count after the last pass, its antenna rounds (ASAP7 has no
+antenna rules) or its figures after repair. The next try should keep the
+stored guides for untouched nets and, on DRT-1231, take the named nets'
+wires off and route again. ``make signoff`` signs off base until then.
+
+3.24 Sign-off record of run 14 (release 1.0)
+--------------------------------------------
+
+With the pending rows of port skew and clock slew removed and the rows of
+slew and shift hold carrying run 14's figures, ``make signoff
+SIGNOFF_ARGS=--record`` in run 14's clone at commit ``186ebd3`` renewed
+``runs/signoff.csv``::
+
+    OPEN  electrical   10 of 19 items passed, 238 s
+    OPEN  slack        51 of 54 items passed, 238 s
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN plcr (not signed off): 25 passed; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The misses are those of 3.22. ``lock`` does not apply in a clone outside
+the project's folder; ``signoff lock`` in the working copy passed on the
+same limits.
