@@ -104,8 +104,10 @@ $(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl flow/eco_sh
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
-# Chain order for the hand-off, traced on the final database
-scan-chains: finish
+# Chain order for the hand-off, traced on the final database. It depends
+# on the database file, since each run of ORFS's finish merges the GDS
+# again after sign-off has read it (run 14: same size, another hash).
+scan-chains: $(FINAL_RESULTS)/6_final.odb
 	PLCR_ODB=$(FINAL_RESULTS)/6_final.odb PLCR_CHAINS=$(FINAL_RESULTS)/scan_chains.txt \
 	  openroad -no_init -no_splash -exit scripts/write_scan_chains.tcl
 
