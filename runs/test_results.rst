@@ -15,6 +15,10 @@ test-results`` repeats the own runs of sections 2 to 4 on a given netlist
 (``scripts/test_results.mk``), and ``make test-results-cases`` repeats the
 bad inputs of section 5.
 
+The same runs were repeated on the final netlist of run 14, the database
+of release 1.0, by its ``make signoff`` (section 1.1), with the same
+results. Sections 2 to 5 give the earlier runs on run 12 in full.
+
 The SRAMs are simulated with the project's overwrite models
 (``model/sram``), which have the macros' pins and no timing. Pass and fail
 results of the macros rest on those abstract models and are estimates. The
@@ -65,6 +69,35 @@ sign-off runs. The RTL is that of run 12, last changed in commit
          ``scan_shift`` check, logged in
          ``build/own_checks/scan_shift.log``
    ====  ===================================================  ============================  ==================================
+
+1.1 Runs on run 14 (release 1.0)
+--------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in run 14's clone ran ``make
+test-results`` on ``build/flow/results/asap7/plcr/base/6_final.v`` and
+its chain file on 23 Dec 2026 between 05:27 and 05:47 UTC, after the
+sign-off run, whose bench and gatesim runs ``bist`` and ``bist_fault``
+also passed on the same netlist. The table gives the results.
+
+.. table:: Release runs (run 14)
+
+   ==================================  ==============================================================
+   Run                                 Result
+   ==================================  ==============================================================
+   ``test-bist-map``                   PASS, map of ``doc/interface.rst`` matches the RTL, NUM_BANKS
+                                       6 to 10
+   ``test-bist-rtl``                   5,123 cycles, ``BIST_STATUS`` 0x00000001, ``BIST_FAIL``
+                                       0x00000000; with ``+fault=all`` each of the 20 macros set only
+                                       its own bit (0x00000001 to 0x00080000)
+   ``test-bist-gate``                  5,123 cycles, ``BIST_STATUS`` 0x00000001, ``BIST_FAIL``
+                                       0x00000000; faults in ``u_us.g_bank[5]`` (0x00000020),
+                                       ``u_ds.u_profile`` (0x00040000) and ``u_us.u_refund_ram``
+                                       (0x00000200) each set only the macro's own bit (estimate)
+   ``test-scan-shift``                 19 items passed: 16 chains of 267 to 268 flops, all 4,285 scan
+                                       flops shifted, chain file in agreement for all 16 chains
+   ``test-scan-x``                     all 4,285 scan flops captured known values in 4 captures with
+                                       every SRAM output unknown
+   ==================================  ==============================================================
 
 2. Memory BIST
 ==============
