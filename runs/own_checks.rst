@@ -8,7 +8,8 @@ Own sign-off checks
 
 The signoff command does not trace scan chains, simulate from an unknown
 start, or measure the targets of the requirements that have no check of
-their own. Seven short scripts cover those, and ``make own-checks`` runs
+their own, and it does not judge the LEF and Liberty views of the
+hand-off. Nine short scripts cover those, and ``make own-checks`` runs
 them all (``scripts/checks.mk``). Each prints one PASS, OPEN or MISS line
 per item and exits 1 on a miss, unless ``signoff/pending`` lists the
 check under its key (a key without a colon), in which case the misses are
@@ -20,8 +21,9 @@ The full log of each check is ``build/own_checks/KEY.log``.
 =========
 
 The table lists the checks, what each runs and what it holds the design
-to. Databases are taken from ``build/flow/results/asap7/plcr/base``, the
-final one (``6_final``) when it exists, else the latest stage (the placed
+to. Databases are taken from the final results (``PLCR_RESULTS``, which
+the Makefile sets to ``build/flow/results/asap7/plcr/base``), the final
+one (``6_final``) when it exists, else the latest stage (the placed
 one for ``slvt_share`` and ``outline``, the clock tree one or later for
 ``port_skew``).
 
@@ -50,6 +52,12 @@ outline      ``outline.tcl``        floorplan and checked database against   cor
 port_skew    ``port_skew.tcl``      OpenSTA, functional mode, SS, clock      a record: sign-off's clocks check
                                     arrival at the registers that capture    judges these registers
                                     or launch each interface's ports
+lef          ``check_lef.tcl``      OpenROAD reads ``build/handoff/plcr.     outline as DIE_AREA, every port a
+                                    lef`` back                               pin on its planned edge, VDD and
+                                                                             VSS on M7, obstructions to M7 only
+liberty      ``check_liberty.tcl``  OpenSTA reads ``plcr_SS.lib`` and        every port with its direction,
+                                    ``plcr_FF.lib``                          supplies as pg_pin, the arcs of
+                                                                             each interface, FF faster than SS
 ===========  =====================  =======================================  ==================================
 
 The cell models for the simulations are the platform's RVT models, copied
@@ -62,63 +70,62 @@ the project's own model, and the SRAMs are the project's overwrite models.
 2. Results
 ==========
 
-The checks ran on the final database of run 11 (``6_final.odb`` and
-``6_final.v``), built by ``make signoff`` in a clean clone of commit
-``b85eb70``, after its sign-off run (runs/README.rst, 3.16). Every check
-passed.
+The checks ran on the final database of run 14 (``6_final.odb`` and
+``6_final.v``), the database of release 1.0, at the end of its ``make
+signoff`` (runs/README.rst, 3.24), with sign-off's extracted SS SPEF of
+that run. Every check passed.
 
 ===========  ================================================================
-Key          Run 11, final database
+Key          Run 14, final database
 ===========  ================================================================
 scan_shift   PASS: 16 chains of 267 to 268 flops, all 4,285 scan flops
-             shifted, chains 13 to 15 inverting
+             shifted, chains 13 to 15 inverting, chain order file in
+             agreement for all 16 chains
 reset_x      PASS: 9 control outputs known in all 415 samples, RTL,
              synthesized and laid-out netlists, func and bist modes
-macro_slack  PASS: 323.0 ps to SRAM inputs, 227.1 ps from read data, wires
-             estimated from placement (estimate)
-slvt_share   PASS: 1,616 of 29,861 cells, 5.4%
-ir_bist      PASS: 44.7 mW, VDD 12.50 mV (1.79%), VSS 13.10 mV (1.87%)
+macro_slack  PASS: 374.7 ps to SRAM inputs, 275.6 ps from read data,
+             extracted wires (estimate)
+slvt_share   PASS: 1,620 of 29,901 cells, 5.4%
+ir_bist      PASS: 44.6 mW, VDD 12.50 mV (1.79%), VSS 13.10 mV (1.87%)
              (estimate)
 outline      PASS: core as CORE_AREA, 262.44 x 131.22 um, aspect 2.00,
              starting utilization 53.4%
 port_skew    PASS: a record, see below
+lef          PASS: 7 items, 308 signal pins on M4 (187) and M5 (121), 25
+             M7 shapes each for VDD and VSS
+liberty      PASS: 9 items, 211 setup, 209 hold and 76 clock-to-output
+             arcs at each corner, FF 1.60 to 1.89 times faster
 ===========  ================================================================
 
-They ran again on run 12's final database, after its sign-off run and
-the hand-off chain order, and all passed: ``scan_shift`` also found the
-chain order file in agreement with the simulated chains for all 16
-chains, read data reached flops with 286.4 ps to spare, SLVT was 1,615 of
-30,000 cells (5.4%), and the IR drop, the outline and the core-port clock
-arrivals were those of run 11.
+The same checks, without ``lef`` and ``liberty``, passed on the final
+databases of runs 11 and 12 with wires estimated from placement, because
+the checks then looked for sign-off's SPEF in a folder that ``make
+signoff`` no longer writes. The worst IR drop is at the two refund RAMs on
+the east edge.
 
-The worst IR drop is at the two refund RAMs on the east edge. The power
-of 44.7 mW is 7.5 mW of cells and 37.2 mW of SRAMs. The outline check
-also notes 87.3% for the final database, whose cell area counts the
-filler cells.
-
-The final database gave the clock arrivals below at SS, with wires
-estimated from placement. The register-port interfaces are on ``reg_clk``
-behind the clock multiplexer and are left out of the core-clock total.
-Sign-off's port-skew item, which measures the same registers against the
-mean arrival of all registers with extracted wires, failed on this
-database (runs/README.rst, 3.16).
+The final database gave the clock arrivals below at SS, with extracted
+wires and the 5% late derate. The register-port interfaces are on
+``reg_clk`` behind the clock multiplexer and are left out of the
+core-clock total. Sign-off's port-skew item, which measures the same
+registers against the mean arrival of all registers without the derate,
+passed at 15.3 ps.
 
 =========================  =========  ==================  ===========  =========
 Interface                  Registers  Insertion (ps)      Mean (ps)    Skew (ps)
 =========================  =========  ==================  ===========  =========
-Upstream descriptors       45         367.0 to 388.7      385.6        21.6
-Downstream descriptors     45         366.8 to 386.5      382.3        19.6
-Upstream decisions         19         382.6 to 386.8      384.0        4.2
-Downstream decisions       19         394.3 to 396.1      395.1        1.8
-Slot reference             1          368.6               368.6        0.0
-Upstream refunds           28         383.7 to 392.1      388.3        8.4
-Downstream refunds         28         394.1 to 394.7      394.4        0.5
-Refund ready               2          389.2 to 389.3      389.3        0.1
-Register port requests     60         150.9 to 242.4      225.1        91.4
-Register port answers      33         178.4 to 239.7      237.6        61.3
-BIST start                 1          376.5               376.5        0.0
-BIST status                2          369.9 to 386.9      378.4        17.0
-All core-clock ports       190        366.8 to 396.1      387.1        29.2
+Upstream descriptors       45         293.4 to 308.7      305.8        15.3
+Downstream descriptors     45         291.8 to 306.2      302.9        14.4
+Upstream decisions         19         302.5 to 305.3      303.4        2.8
+Downstream decisions       19         312.0 to 313.0      312.6        1.0
+Slot reference             1          293.3               293.3        0.0
+Upstream refunds           28         302.6 to 309.7      306.5        7.1
+Downstream refunds         28         312.1 to 312.8      312.4        0.7
+Refund ready               2          306.7               306.7        0.0
+Register port requests     60         134.7 to 225.0      207.7        90.3
+Register port answers      33         162.5 to 223.4      221.0        60.9
+BIST start                 1          301.8               301.8        0.0
+BIST status                2          316.3 to 316.4      316.4        0.1
+All core-clock ports       190        291.8 to 316.4      306.6        24.6
 =========================  =========  ==================  ===========  =========
 
 3. Bad inputs
@@ -147,15 +154,20 @@ outline_bad.mk                      CORE_AREA with a 5 um margin                
 port_skew_unclocked.txt             clock pins of the upstream descriptor       upstream descriptors: no clocked
                                     registers disconnected in memory            register on a timed path
                                                                                 (``4_cts.odb``)
+lef_bad.lef                         wrong size, pins missing, on the wrong      6 misses (run 12's views)
+                                    side or direction, VDD on M6, no VSS,
+                                    obstructions to M5 and on M8
+liberty_bad.lib                     as the FF model: ports, pg_pins and 495     3 misses (run 12's views)
+                                    arcs missing, one output slower at FF
 ==================================  ==========================================  ========================================
 
 4. Estimates and what was not run
 =================================
 
 The SRAM timing views are abstract and typical only, so the macro slack
-is an estimate. Every figure uses wires estimated from placement: the
-checks read a sign-off SPEF only when it is newer than the database, and
-they found none in run 11.
+is an estimate. The checks read sign-off's SPEF when it is newer than the
+database, which it was in run 14; in runs 11 and 12 they used wires
+estimated from placement.
 
 The IR figures are estimates. The SRAM powers are the specification's
 (1.8, 3.0 and 1.2 mW), given to PSM by ``set_pdnsim_inst_power``, which
