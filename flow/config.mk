@@ -131,5 +131,10 @@ export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -balance_levels 
 # and timing is repaired there.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PLCR_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 20
+# Hold is repaired to 30 ps in the estimate. Run 14 repaired to 20 ps and
+# read 6.7 ps at FF at sign-off on its worst path (a register-to-register
+# link in u_us.u_pipe stage 1, behind a clock gate), 13 ps less; a top that
+# times the block flat reads hold some picoseconds worse again, so the
+# block keeps that margin.
+export HOLD_SLACK_MARGIN      = 30
 export SETUP_SLACK_MARGIN     = 0

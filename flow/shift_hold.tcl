@@ -68,12 +68,28 @@ report_tns -min
 set_dont_use $::env(DONT_USE_CELLS)
 set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
 set_dont_use $hold_cells
 
 detailed_placement
 check_placement -verbose
 global_connect
+
+# The flow SDC does not see these captures, and in run 14 the design
+# repair after global routing (2 cells resized, 5_1_grt.log) replaced two
+# of the delay cells added here (HB4xp67 on the scan_in[13] and scan_in[11]
+# chain heads, 150 ps each at SS) by BUFx4 in SLVT (40 ps); those heads
+# then missed hold by 16.8 ps at sign-off. The cells that this repair adds are kept as they are, once
+# their supply pins are joined (global_connect skips a cell marked so).
+set added 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  incr added
+}
+utl::info FLW 951 "shift_hold: $added hold cells added and kept from later resizing"
 estimate_parasitics -placement
 report_worst_slack -min
 report_tns -min
