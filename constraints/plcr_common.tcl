@@ -127,4 +127,15 @@ if {$has_reg_clk} {
   # held read data and status, qualified by the synchronized done
   set_max_delay 1000 -ignore_clock_latency -from $core_held_words -to [get_clocks reg_clk]
   set_false_path -hold -from $core_held_words -to [get_clocks reg_clk]
+
+  # scan_in reaches only the SI pins of the chain heads, which capture only
+  # with scan_en at 1, and func and bist hold scan_en at 0. Two chains begin
+  # in the register port, on reg_clk outside shift, so the core clock's
+  # input budget made scan_in a 1 ns crossing into reg_clk there. In shift
+  # those heads are clocked through the clock mux, about 100 ps after the
+  # core reference, and need as much delay from scan_in for hold; the
+  # 1 ns crossing left 306 ps for the path, less than the delay cells that
+  # the shift-hold repair adds with its margins (437 ps on scan_in[11] in
+  # the global-route estimate of the run after 14).
+  set_false_path -from [get_ports scan_in*] -to [get_clocks reg_clk]
 }

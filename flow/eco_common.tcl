@@ -28,14 +28,50 @@ proc eco_parasitics {} {
   dict for {corner spef} [eco_spef_files] { read_spef -corner $corner $spef }
 }
 
-# The session routes globally afresh for the guides of the nets that it
-# changes; the detailed wires stay as they are.
+# The routed database keeps the guides of every net, and the incremental
+# global route starts from them, so only the nets that the session changes
+# get new guides. (Run 14's ECO routed globally afresh first: every guide
+# moved, and the detailed router reworked the whole layout, 961 and then
+# 452 violations, until it stopped with DRT-1231.)
 proc eco_global_route {} {
   if {[info exists ::env(FASTROUTE_TCL)] && [file exists $::env(FASTROUTE_TCL)]} {
     source $::env(FASTROUTE_TCL)
   }
-  global_route -allow_congestion
   global_route -start_incremental
+}
+
+# detailed_route can stop with DRT-1231 (a pin without an access point) on
+# a pin of a net that the ECO did not change, once the cells around it have
+# moved. The wires of the nets on the named pins are taken off and the
+# router runs again, at most three times; each run's log lines name the
+# pins.
+proc eco_detailed_route {block log} {
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1} message]} {
+      return [expr {$attempt - 1}]
+    }
+    if {![string match *DRT-1231* $message] || $attempt > 3} {
+      error "eco: detailed_route stopped: $message"
+    }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set freed 0
+    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set slash [string last / $pin]
+      set name [string range $pin 0 [expr {$slash - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+      if {$inst eq "NULL"} { error "eco: DRT-1231 names $pin, which is not in the database" }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      utl::warn FLW 966 "eco: wires of [$net getName] taken off for $pin, which had no access point"
+      incr freed
+    }
+    if {$freed == 0} { error "eco: DRT-1231 again with no routed net left to free" }
+  }
 }
 
 # setup at the slow corner, hold at both

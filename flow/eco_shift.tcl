@@ -66,7 +66,7 @@ foreach name $to_route {
 utl::info FLW 955 "eco: [llength $to_route] nets differ from the routed database, $unrouted to route"
 
 set route_start [clock seconds]
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+set route_retries [eco_detailed_route $block $::env(LOG_DIR)/6_0_eco_shift.log]
 set route_drc [drt::detailed_route_num_drvs]
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 
@@ -117,7 +117,7 @@ foreach name {setup hold_slow hold_fast} {
 }
 puts $summary "cells added $added, resized $resized, removed $removed"
 puts $summary "nets differing from the routed database [llength $to_route], routed again $unrouted"
-puts $summary [format "router violations %d after %.1f min, antenna rounds %d, nets breaking antenna rules %d" $route_drc $route_minutes $antenna_rounds $antenna_nets]
+puts $summary [format "router violations %d after %.1f min and %d restarts on DRT-1231, antenna rounds %d, nets breaking antenna rules %d" $route_drc $route_minutes $route_retries $antenna_rounds $antenna_nets]
 puts $summary [format "run time %.1f min" [expr {([clock seconds] - $eco_start) / 60.0}]]
 close $summary
 foreach line [split [string trim [exec cat $::env(REPORTS_DIR)/6_0_eco_shift.rpt]] "\n"] {
