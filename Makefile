@@ -28,10 +28,13 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j 4
 
 # ------------------------------------------------------------------
-# Full sign-off: every group in every mode, then the own checks
+# Full sign-off: the slew swaps on the routed database, every group in
+# every mode, then the own checks
 # ------------------------------------------------------------------
 signoff: finish
+	$(MAKE) --no-print-directory vt-swap; swap=$$?; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/full; status=$$?; \
+	[ $$swap -eq 0 ] || status=1; \
 	$(MAKE) --no-print-directory scan-chains || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory test-results || status=1; \

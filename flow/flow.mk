@@ -19,11 +19,13 @@ ORFS = TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/plcr/base
 
-# The final database is base's. The ECO stage (variant eco, below) has not
-# yet routed to the end (runs/README.rst, 3.23), so make signoff does not
-# use it. The own checks and scripts read the final results through
+# The final database is base's after the slew swaps of flow/eco_vt.tcl
+# (variant vtswap, below). The routed ECO stage (variant eco) has not yet
+# routed to the end (runs/README.rst, 3.23 and 3.26), so make signoff does
+# not use it. The own checks and scripts read the final results through
 # PLCR_RESULTS.
-FINAL_RESULTS = $(FLOW_RESULTS)
+VT_VARIANT = vtswap
+FINAL_RESULTS = $(FLOW_WORK)/results/asap7/plcr/$(VT_VARIANT)
 export PLCR_RESULTS = $(FINAL_RESULTS)
 
 .PHONY: synth floorplan place cts global-route route finish eco scan-chains check-floorplan picture-place picture-route
@@ -104,6 +106,35 @@ $(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl flow/eco_sh
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
+# ------------------------------------------------------------------
+# Slew swaps on the routed database
+# ------------------------------------------------------------------
+# flow/eco_vt.tcl gives each driver of a pin within ECO_VT_MARGIN percent
+# of its slew limit the SLVT cell of the same footprint, one session a
+# mode, on base's routed database and extraction; no wire moves. ORFS then
+# writes the final database, netlist, extraction and GDS of the variant.
+ECO_VT_MARGIN ?= 3
+VT_RESULTS = $(FINAL_RESULTS)
+VT_ARGS = ECO_VT_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) ECO_VT_MARGIN=$(ECO_VT_MARGIN)
+
+.PHONY: vt-swap
+vt-swap: $(VT_RESULTS)/6_final.odb
+
+$(VT_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb flow/eco_vt.tcl
+	rm -rf $(foreach folder,results logs reports objects,$(FLOW_WORK)/$(folder)/asap7/plcr/$(VT_VARIANT))
+	mkdir -p $(VT_RESULTS)
+	find $(FLOW_RESULTS) -maxdepth 1 -type f ! -name '6_*' -exec cp -p {} $(VT_RESULTS) \;
+	$(ORFS) FLOW_VARIANT=$(VT_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt_func $(VT_ARGS) \
+	  ECO_VT_MODE=func ECO_VT_IN=$(abspath $(FLOW_RESULTS)/6_final.odb) ECO_VT_OUT=$(abspath $(VT_RESULTS)/6_0_eco_vt_func.odb)
+	$(ORFS) FLOW_VARIANT=$(VT_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt_bist $(VT_ARGS) \
+	  ECO_VT_MODE=bist ECO_VT_IN=$(abspath $(VT_RESULTS)/6_0_eco_vt_func.odb) ECO_VT_OUT=$(abspath $(VT_RESULTS)/6_0_eco_vt_bist.odb)
+	$(ORFS) FLOW_VARIANT=$(VT_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt_shift $(VT_ARGS) \
+	  ECO_VT_MODE=shift ECO_VT_IN=$(abspath $(VT_RESULTS)/6_0_eco_vt_bist.odb) ECO_VT_OUT=$(abspath $(VT_RESULTS)/6_1_fill.odb)
+	cp $(FLOW_RESULTS)/6_final.sdc $(VT_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(VT_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(VT_VARIANT) do-6_report do-gds
+	test -s $(VT_RESULTS)/6_final.odb && test -s $(VT_RESULTS)/6_final.gds
+
 # Chain order for the hand-off, traced on the final database. It depends
 # on the database file, since each run of ORFS's finish merges the GDS
 # again after sign-off has read it (run 14: same size, another hash).
@@ -122,7 +153,7 @@ picture-place: place
 	convert $(FLOW_WORK)/place.png -resize 800x -colors 64 doc/images/plcr_placed.png
 
 # Layout picture of the routed block
-picture-route: finish
+picture-route: vt-swap
 	PICTURE_ODB=$(FINAL_RESULTS)/6_final.odb PICTURE_PNG=$(FLOW_WORK)/route.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash scripts/layout_picture.tcl
 	convert $(FLOW_WORK)/route.png -resize 800x -colors 64 doc/images/plcr_routed.png

@@ -7,8 +7,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/plcr/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/plcr/base/6_final.odb"
-gds   = "build/flow/results/asap7/plcr/base/6_final.gds"
+odb   = "build/flow/results/asap7/plcr/vtswap/6_final.odb"
+gds   = "build/flow/results/asap7/plcr/vtswap/6_final.gds"
 
 # ------------------------------------------------------------------
 # Scan
