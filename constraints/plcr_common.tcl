@@ -137,8 +137,7 @@ if {$has_reg_clk} {
   # 1 ns crossing left 306 ps for the path, less than the delay cells that
   # the shift-hold repair adds with its margins (437 ps on scan_in[11] in
   # the global-route estimate of run 15). Outside shift no such path
-  # carries data, so it is false here; signoff/plcr.toml names the
-  # crossing with this reason, since sign-off bounds a timed crossing to
-  # at most 1 ns.
+  # carries data, so it is false here. Sign-off asks for a bound of at
+  # most 1 ns on it, which run 15 misses by 329 ps (signoff/pending).
   set_false_path -from [get_ports scan_in*] -to [get_clocks reg_clk]
 }

@@ -64,15 +64,6 @@ from   = ["rst_n", "reg_rst_n"]
 modes  = ["shift"]
 reason = "test_mode selects the raw reset pins past the synchronizers in shift mode; the tester holds them static while it shifts"
 
-# Two scan chains begin in the register port. Outside shift those flops
-# run on reg_clk and capture SI only with scan_en at 1, which func and bist
-# hold at 0; the SDC declares the path false (constraints/plcr_common.tcl).
-[[crossing]]
-scheme = "other"
-from   = ["scan_in"]
-modes  = ["func", "bist"]
-reason = "scan_in reaches only SI pins, captured with scan_en at 1; func and bist hold scan_en at 0, so the register-port chain heads take no data from it there"
-
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
