@@ -11,65 +11,66 @@ port, March C− memory BIST and full scan. It is specified in
 ordering rules), and `doc/integration.rst` is the datasheet for chip
 integration.
 
-![Routed layout of run 14 after the ECO](doc/images/plcr_routed.png)
+![Routed layout of run 15](doc/images/plcr_routed.png)
 
 ## Status
 
-Not signed off. Run 14, built from RTL to GDS by the flow of this
-release, reads `SIGNOFF FAIL` only through the record of the previous run
-(renewed with this release) and is otherwise open on two items, each in
-`signoff/pending` with its figure: slew on two port nets and one
-scan-enable buffer (21 pins, worst 0.349 ns against 0.32 at SS), and
-shift-mode hold at two scan chain heads in the register port (−16.8 ps at
-SS, −7.0 ps at FF). Every other sign-off group passed in every mode and
-corner, DRC and LVS included, with setup slack +46.8 ps at SS. The ECO
-stage that repairs both items (`make eco`) found and repaired them but
-stopped in detailed routing with DRT-1231, so it has not produced a
-routed database (runs/README.rst, 3.23). Figures come from run 14's
-sign-off (`build/signoff/full`, runs/README.rst 3.22), the own checks on
-its final database (runs/own_checks.rst) and the bench at the release
-commit.
+Not signed off. Run 15, built from RTL to GDS by `make signoff
+SIGNOFF_ARGS=--record` in a clean clone of commit `284e427` and signed off
+in the same clone at `66a01b7` (runs/README.rst, 3.27), reads `SIGNOFF
+FAIL` with two groups failed, `crossings` and `constrained`, both on one
+item: the paths from `scan_in` into the two scan chain heads in the
+register port, which the constraints declare false outside shift and
+which sign-off wants bounded to at most 1 ns; with their shift-hold delay
+cells they miss a 1 ns bound by 329 ps. That item now stands in
+`signoff/pending` with its cause, and the crossing entry that matched
+nothing is removed (this configuration has not been run). Every other
+group passed in every mode and corner, DRC and LVS included: setup,
+hold, slew, port skew and clock slew, which were open or failing in run
+14, all pass. Figures come from run 15's sign-off reports (runs/README.rst,
+3.27); the own checks were last run on run 14 (runs/own_checks.rst).
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C | worst setup slack +46.8 ps over every mode and corner, extracted | run 14, sign-off |
-| Hold at FF (every mode) | `func` and `bist` met (+6.7 ps at FF); `shift` −16.8 ps at SS, −7.0 ps at FF on 2 endpoints | run 14, sign-off |
-| Clock skew at the port registers ≤ 50 ps | 15.3 ps at SS, 10.5 at TT, 9.8 at FF, none over | run 14, sign-off |
-| Clock slew at TT ≤ 60 ps | 32.7 ps | run 14, sign-off |
-| Slew, capacitance, fanout within Liberty and SDC limits | 21 pins over 0.32 ns at SS (worst 0.349 ns), 18 at FF | run 14, sign-off |
-| One descriptor and one refund per slot per direction | 4.0 cycles per decision, 4.0 cycles per refund | bench run `workload`, run 14 sign-off |
-| Decision latency ≤ 11 cycles, fixed | 10 cycles in every run (spread 0) | bench, run 14 sign-off |
-| BIST of all 20 macros within 8,000 cycles | 5,123 cycles, per-macro results on the register port | bench run `bist`; runs/test_results.rst |
-| About 50,000 cells (ceiling 50,000 in the limits) | 24,678 cells synthesized, 29,901 placed in the final database | run 14, sign-off |
-| Outline about 2:1 at 53% starting utilization | die 264.60 × 133.38 µm (35,292 µm², goal at most 35,292.4), core 262.44 × 131.22 µm, 53.4% at the start | run 14, sign-off and own check `outline` |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C | worst setup slack +23.4 ps over every mode and corner, extracted | run 15, sign-off |
+| Hold at FF (every mode) | +16.1 ps at FF, +35.3 ps at SS, in `func`, `bist` and `shift` | run 15, sign-off |
+| Clock skew at the port registers ≤ 50 ps | 14.5 ps at SS, 10.4 at TT, 12.8 at FF, none over | run 15, sign-off |
+| Clock slew at TT ≤ 60 ps | 31.9 ps | run 15, sign-off |
+| Slew, capacitance, fanout within Liberty and SDC limits | no pin over (one driver given its SLVT twin on the routed database, 0.280 ns on the pin that read 0.323 ns) | run 15, sign-off and `flow/eco_vt.tcl` |
+| One descriptor and one refund per slot per direction | 4.0 cycles per decision, 4.0 cycles per refund | bench run `workload`, run 15 sign-off |
+| Decision latency ≤ 11 cycles, fixed | 10 cycles in every run (spread 0) | bench, run 15 sign-off |
+| BIST of all 20 macros within 8,000 cycles | 5,123 cycles, per-macro results on the register port | bench run `bist`, run 15 sign-off; runs/test_results.rst |
+| About 50,000 cells (ceiling 50,000 in the limits) | 24,678 cells synthesized, 31,741 placed in the final database | run 15, sign-off |
+| Outline about 2:1 at 53% starting utilization | die 264.60 × 133.38 µm (35,292 µm², goal at most 35,292.4), core 262.44 × 131.22 µm, 53.4% at the start | run 15, sign-off |
+| Static IR in the functional workload | 1.27% (sign-off's `ir`, fed at the M7 pins) | run 15, sign-off |
+| Signal routing on M1 to M7, DRC clean | routed on M2 to M7, 0 router violations, sign-off DRC passed | run 15, sign-off |
+| Power | 108.9 mW in the functional workload (99.2 mW of it in the SRAM views, an estimate) | run 15, sign-off |
+
+Own checks (run 14, the last run that they were run on; runs/own_checks.rst):
+
+| Target (requirements) | Measured | Source |
+|---|---|---|
 | Macro-pin setup slack ≥ 40 ps in `func` at SS | 374.7 ps into the macros, 275.6 ps from read data, extracted wires (estimate: abstract SRAM models) | own check `macro_slack`, run 14 |
 | SLVT ≤ 28% of cells | 5.4% (1,620 of 29,901 cells) | own check `slvt_share`, run 14 |
 | Scan: 16 chains within one flop | 16 chains of 267 to 268 flops, shift simulated through every chain | own check `scan_shift`, run 14 |
-| Static IR ≤ 2% per rail, every macro in BIST | VDD 1.79%, VSS 1.87% with every SRAM in BIST, fed at chip M8 straps every 20 µm (estimate: SRAM powers of the requirements) | own check `ir_bist`, run 14 |
-| Static IR in the functional workload | 1.27% (sign-off's `ir`, fed at the M7 pins) | run 14, sign-off |
-| Signal routing on M1 to M7, DRC clean | routed on M2 to M7, 0 router violations, sign-off DRC passed | run 14, sign-off |
-| Power | 108.8 mW in the functional workload (99.2 mW of it in the SRAM views) | run 14, sign-off |
+| Static IR ≤ 2% per rail, every macro in BIST | VDD 1.79%, VSS 1.87% with every SRAM in BIST (estimate: SRAM powers of the requirements) | own check `ir_bist`, run 14 |
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. It rests on run 14:
-a clean clone of commit `8b5b459` built with `make finish` on 8 threads,
-whose clock tree step and everything after it were built again at
-`8885bfd` from the same placement (the later commits change no flow input
-before the tree), and then `make signoff SIGNOFF_ARGS=--record` in the
-same clone at commit `186ebd3`, with the flow up to date. That run
-read `SIGNOFF OPEN` with 25 groups passed and `slack` and `electrical` open, renewed `runs/signoff.csv` (runs/README.rst, 3.24), and passed the hand-off views, the BIST and scan runs (runs/test_results.rst) and the own checks (runs/own_checks.rst). The hand-off views in `build/handoff/` come from run 14's
-final database. The verdict is not `SIGNOFF PASS`, so `signoff run
---release` was not run.
+Release 1.0 (tag `v1.0`) rests on run 14 and its hand-off views; run 14
+read `SIGNOFF OPEN` on slew and shift-mode hold (runs/README.rst, 3.22 to
+3.24). No later release has been made: run 15 is not signed off.
 
-Open at this release:
+Open now:
 
-- slew on the `test_mode` and `scan_en` port nets, which their ports
-  drive alone because ORFS does not buffer inputs under case analysis,
-  and on one scan-enable buffer of 71 loads (`signoff/pending`);
-- shift-mode hold at the chain heads of `scan_in[13]` and `scan_in[11]`
-  in the register port (`signoff/pending`);
-- the ECO stage, which repairs both but has not routed to the end;
+- the crossing from `scan_in` into the register-port chain heads
+  (`signoff/pending`, runs/README.rst 3.27); the fix is to begin every
+  chain on core-clock flops;
+- the routed ECO stage (`make eco`), whose detailed route reworks the whole
+  layout and has not converged (runs/README.rst, 3.26); slew misses that a
+  threshold swap mends are mended by `flow/eco_vt.tcl` in `make signoff`;
+- the hand-off views, BIST and scan runs and own checks have not been run
+  on run 15;
 - the Liberty views are written without derates, so a top that applies
   its own 5% keeps only 5% of the SRAMs' 10% (doc/integration.rst);
 - mutant survivors 0, 3 and 9 (runs/function.rst, section 3).
@@ -149,8 +150,9 @@ rules. Items still open are listed in `signoff/pending`.
 | Target | Does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages in build/flow (`cts` includes the shift-mode hold step) |
-| `make eco` | the timing ECO on the routed database (flow/eco.tcl, flow/eco_shift.tcl), whose result is the final database |
-| `make signoff` | the flow to GDS, the ECO, the full `signoff run`, the scan chain order, the hand-off views, the BIST and scan runs and the own checks |
+| `make eco` | the routed timing ECO on base's database (flow/eco.tcl, flow/eco_shift.tcl), variant `eco`; not routed to the end yet, and not part of `make signoff` |
+| `make vt-swap` | slew repair on the routed database by SLVT swaps of the same footprint (flow/eco_vt.tcl), variant `vtswap`, the final database |
+| `make signoff` | the flow to GDS, the SLVT swaps, the full `signoff run`, the scan chain order, the hand-off views, the BIST and scan runs and the own checks |
 | `make handoff` | hand-off views in build/handoff |
 | `make scan-chains` | scan chain order for hand-off, traced on the final database |
 | `make test-results` | BIST and scan runs on the final netlist (runs/test_results.rst) |
