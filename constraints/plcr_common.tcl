@@ -129,15 +129,13 @@ if {$has_reg_clk} {
   set_false_path -hold -from $core_held_words -to [get_clocks reg_clk]
 
   # scan_in reaches only the SI pins of the chain heads, which capture only
-  # with scan_en at 1, and func and bist hold scan_en at 0. Two chains begin
-  # in the register port, on reg_clk outside shift, so the core clock's
-  # input budget made scan_in a 1 ns crossing into reg_clk there. In shift
+  # with scan_en at 1. Two chains begin in the register port, on reg_clk
+  # outside shift, so scan_in is a 1 ns clk-to-reg_clk path there. In shift
   # those heads are clocked through the clock mux, about 100 ps after the
-  # core reference, and need as much delay from scan_in for hold; the
-  # 1 ns crossing left 306 ps for the path, less than the delay cells that
-  # the shift-hold repair adds with its margins (437 ps on scan_in[11] in
-  # the global-route estimate of run 15). Outside shift no such path
-  # carries data, so it is false here. Sign-off asks for a bound of at
-  # most 1 ns on it, which run 15 misses by 329 ps (signoff/pending).
-  set_false_path -from [get_ports scan_in*] -to [get_clocks reg_clk]
+  # core reference, and need as much delay from scan_in for hold, which
+  # the 1 ns path leaves too little room for once the shift-hold repair
+  # adds its margins (run 15, runs/README.rst 3.27). A false path here
+  # fails sign-off's constrained check, a bound over 1 ns its sdc limit,
+  # so the path stays timed and open (signoff/pending) until no chain
+  # begins behind the clock mux.
 }
