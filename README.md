@@ -20,19 +20,20 @@ SIGNOFF_ARGS=--record` in a clean clone of commit `284e427` and signed off
 in the same clone at `66a01b7` (runs/README.rst, 3.27), reads `SIGNOFF
 FAIL` with two groups failed, `crossings` and `constrained`, both on one
 item: the paths from `scan_in` into the two scan chain heads in the
-register port, which the constraints declare false outside shift and
-which sign-off wants bounded to at most 1 ns; with their shift-hold delay
-cells they miss a 1 ns bound by 329 ps. That item now stands in
-`signoff/pending` with its cause, and the crossing entry that matched
-nothing is removed (this configuration has not been run). Every other
-group passed in every mode and corner, DRC and LVS included: setup,
-hold, slew, port skew and clock slew, which were open or failing in run
-14, all pass. Figures come from run 15's sign-off reports (runs/README.rst,
-3.27); the own checks were last run on run 14 (runs/own_checks.rst).
+register port. Outside shift they carry no data, but sign-off wants them
+timed or bounded to at most 1 ns, and with the shift-hold delay cells that
+those heads need (they are clocked through the clock mux in shift) they
+miss 1 ns by 329 ps. The constraints therefore time them again as the
+1 ns path they are, and their setup miss stands in `signoff/pending` with
+its cause; that configuration has not been run in full. Every other
+group passed in every mode and corner, DRC and LVS included: hold, slew,
+port skew and clock slew, which were open or failing in run 14, all pass.
+Figures come from run 15's sign-off reports (runs/README.rst, 3.27); the
+own checks were last run on run 14 (runs/own_checks.rst).
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C | worst setup slack +23.4 ps over every mode and corner, extracted | run 15, sign-off |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C | worst setup slack +23.4 ps over every mode and corner, extracted, with `scan_in` to the register-port chain heads false; timed as a 1 ns path those miss by 329 ps (`signoff/pending`) | run 15, sign-off |
 | Hold at FF (every mode) | +16.1 ps at FF, +35.3 ps at SS, in `func`, `bist` and `shift` | run 15, sign-off |
 | Clock skew at the port registers ≤ 50 ps | 14.5 ps at SS, 10.4 at TT, 12.8 at FF, none over | run 15, sign-off |
 | Clock slew at TT ≤ 60 ps | 31.9 ps | run 15, sign-off |
@@ -63,9 +64,9 @@ read `SIGNOFF OPEN` on slew and shift-mode hold (runs/README.rst, 3.22 to
 
 Open now:
 
-- the crossing from `scan_in` into the register-port chain heads
-  (`signoff/pending`, runs/README.rst 3.27); the fix is to begin every
-  chain on core-clock flops;
+- setup on the 1 ns paths from `scan_in` into the register-port chain
+  heads (`signoff/pending`, runs/README.rst 3.27); the fix is to begin
+  every chain on core-clock flops;
 - the routed ECO stage (`make eco`), whose detailed route reworks the whole
   layout and has not converged (runs/README.rst, 3.26); slew misses that a
   threshold swap mends are mended by `flow/eco_vt.tcl` in `make signoff`;
