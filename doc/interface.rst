@@ -78,7 +78,11 @@ from the mean arrival of the named clock at the port registers.
    ==============================================  ===  =====  =====  =======  ====================
 
 Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output carries a
-load of 4 fF. The scan and BIST budgets are 50% of the clock of the mode. In
+load of 4 fF. The scan and BIST budgets are 50% of the clock of the mode. A
+``scan_in`` bit whose chain begins on register-port flops (the chain order
+file of the hand-off names them) drives only flops that run on ``reg_clk``
+outside shift, so in the functional and BIST modes it is timed against
+``reg_clk``, with 5 ns, and the other bits against ``clk``. In
 the ``shift`` mode the only clock is ``clk`` at 10 ns, the register port runs
 on it, and every port, the resets included, has 5 ns each way. In the other
 modes ``rst_n`` and ``reg_rst_n`` are bounded by a maximum delay of 1 ns to the
