@@ -10,10 +10,10 @@ proc eco_spef_files {} {
   set files [dict create slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)]
   dict for {corner spef} $files {
     if {![file exists $spef]} {
-      utl::error FLW 950 "eco: $spef is missing"
+      utl::error FLW 978 "eco: $spef is missing"
     }
     if {[file mtime $spef] < [file mtime $::env(ECO_START_ODB)]} {
-      utl::error FLW 951 "eco: $spef is older than $::env(ECO_START_ODB)"
+      utl::error FLW 979 "eco: $spef is older than $::env(ECO_START_ODB)"
     }
   }
   return $files

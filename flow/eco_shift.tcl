@@ -46,7 +46,7 @@ foreach name $changed {
 }
 global_route -end_incremental
 lassign [cell_changes $block $masters_before] added resized removed
-utl::info FLW 957 "eco shift: $added cells added, $resized resized, $removed removed, [llength $changed] nets changed"
+utl::info FLW 980 "eco shift: $added cells added, $resized resized, $removed removed, [llength $changed] nets changed"
 
 # ------------------------------------------------------------------
 # Routing
