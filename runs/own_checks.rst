@@ -70,10 +70,37 @@ the project's own model, and the SRAMs are the project's overwrite models.
 2. Results
 ==========
 
-The checks ran on the final database of run 14 (``6_final.odb`` and
+The checks ran on the final database of run 16 (``vtswap/6_final.odb``
+and ``6_final.v``), the signed-off build of commit ``2952ee1``, at the end
+of its ``make signoff`` (runs/README.rst, 3.30), with sign-off's extracted
+SS SPEF of that run. Every check passed.
+
+===========  ================================================================
+Key          Run 16, final database
+===========  ================================================================
+scan_shift   PASS: 16 chains of 267 to 268 flops, all 4,285 scan flops
+             shifted, chains 13 to 15 inverting, chain order file in
+             agreement for all 16 chains
+reset_x      PASS: 9 control outputs known in all 415 samples, RTL,
+             synthesized and laid-out netlists, func and bist modes
+macro_slack  PASS: 326.6 ps to SRAM inputs, 291.5 ps from read data,
+             extracted wires (estimate)
+slvt_share   PASS: 1,618 of 31,741 cells, 5.1%
+ir_bist      PASS: 44.6 mW, VDD 12.50 mV (1.79%), VSS 13.10 mV (1.87%)
+             (estimate)
+outline      PASS: core as CORE_AREA, 262.44 x 131.22 um, aspect 2.00,
+             starting utilization 53.4%
+port_skew    PASS: a record, see below
+lef          PASS: 7 items, 308 signal pins on M4 (187) and M5 (121), 25
+             M7 shapes each for VDD and VSS
+liberty      PASS: 9 items, 211 setup, 209 hold and 76 clock-to-output
+             arcs at each corner, FF 1.61 to 1.89 times faster
+===========  ================================================================
+
+The same checks on the final database of run 14 (``6_final.odb`` and
 ``6_final.v``), the database of release 1.0, at the end of its ``make
 signoff`` (runs/README.rst, 3.24), with sign-off's extracted SS SPEF of
-that run. Every check passed.
+that run, also all passed:
 
 ===========  ================================================================
 Key          Run 14, final database
@@ -103,12 +130,32 @@ the checks then looked for sign-off's SPEF in a folder that ``make
 signoff`` no longer writes. The worst IR drop is at the two refund RAMs on
 the east edge.
 
-The final database gave the clock arrivals below at SS, with extracted
-wires and the 5% late derate. The register-port interfaces are on
-``reg_clk`` behind the clock multiplexer and are left out of the
+Run 16's final database gave the clock arrivals below at SS, with
+extracted wires and the 5% late derate. The register-port interfaces are
+on ``reg_clk`` behind the clock multiplexer and are left out of the
 core-clock total. Sign-off's port-skew item, which measures the same
 registers against the mean arrival of all registers without the derate,
-passed at 15.3 ps.
+passed at 14.5 ps (run 14: 15.3 ps).
+
+=========================  =========  ==================  ===========  =========
+Interface                  Registers  Insertion (ps)      Mean (ps)    Skew (ps)
+=========================  =========  ==================  ===========  =========
+Upstream descriptors       45         295.3 to 314.9      312.1        19.7
+Downstream descriptors     45         292.8 to 313.1      308.5        20.3
+Upstream decisions         19         303.4 to 306.0      304.2        2.6
+Downstream decisions       19         312.9 to 313.9      313.4        1.0
+Slot reference             1          294.6               294.6        0.0
+Upstream refunds           28         303.5 to 311.6      307.7        8.0
+Downstream refunds         28         312.9 to 313.7      313.3        0.8
+Refund ready               2          307.9               307.9        0.0
+Register port requests     60         142.5 to 232.3      215.4        89.8
+Register port answers      33         169.7 to 231.2      228.7        61.5
+BIST start                 1          302.0               302.0        0.0
+BIST status                2          314.7 to 314.8      314.8        0.1
+All core-clock ports       190        292.8 to 314.9      310.0        22.1
+=========================  =========  ==================  ===========  =========
+
+Run 14's, in the same form:
 
 =========================  =========  ==================  ===========  =========
 Interface                  Registers  Insertion (ps)      Mean (ps)    Skew (ps)
@@ -166,7 +213,7 @@ liberty_bad.lib                     as the FF model: ports, pg_pins and 495     
 
 The SRAM timing views are abstract and typical only, so the macro slack
 is an estimate. The checks read sign-off's SPEF when it is newer than the
-database, which it was in run 14; in runs 11 and 12 they used wires
+database, which it was in runs 14 and 16; in runs 11 and 12 they used wires
 estimated from placement.
 
 The IR figures are estimates. The SRAM powers are the specification's

@@ -7,8 +7,8 @@ plcr,bench_latency_min_cycles,10
 plcr,cell_area_um2,4660.13
 plcr,core_area_um2,34437.4
 plcr,die_area_um2,35292.3
-plcr,excepted_endpoints,372
-plcr,exceptions,19
+plcr,excepted_endpoints,364
+plcr,exceptions,18
 plcr,hold_slack_ns,0.016058
 plcr,latency_spread_cycles,0
 plcr,max_delays_ns,1
@@ -16,5 +16,5 @@ plcr,period_ns,1
 plcr,power_mw,108.887
 plcr,setup_slack_ns,0.023398
 plcr,synth_cells,24678
-plcr,timed_endpoints,30392
+plcr,timed_endpoints,30400
 plcr,wire_length_um,339191

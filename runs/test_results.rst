@@ -15,8 +15,9 @@ test-results`` repeats the own runs of sections 2 to 4 on a given netlist
 (``scripts/test_results.mk``), and ``make test-results-cases`` repeats the
 bad inputs of section 5.
 
-The same runs were repeated on the final netlist of run 14, the database
-of release 1.0, by its ``make signoff`` (section 1.1), with the same
+The same runs were repeated on the final netlists of run 14, the database
+of release 1.0, and of run 16, the signed-off build of commit ``2952ee1``,
+each by its ``make signoff`` (sections 1.1 and 1.2), with the same
 results. Sections 2 to 5 give the earlier runs on run 12 in full.
 
 The SRAMs are simulated with the project's overwrite models
@@ -98,6 +99,24 @@ also passed on the same netlist. The table gives the results.
    ``test-scan-x``                     all 4,285 scan flops captured known values in 4 captures with
                                        every SRAM output unknown
    ==================================  ==============================================================
+
+1.2 Runs on run 16 (signed off)
+-------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in run 16's clone (commit
+``2952ee1``) ran ``make test-results`` on
+``build/flow/results/asap7/plcr/vtswap/6_final.v``, the netlist of the
+signed-off database, and its chain file on 23 Dec 2026 between 15:55 and
+16:15 UTC, after the sign-off run, whose bench and gatesim runs ``bist``
+and ``bist_fault`` also passed on the same netlist. Every result equals
+run 14's in the table above: ``test-bist-map`` passed for NUM_BANKS 6 to
+10; ``test-bist-rtl`` and ``test-bist-gate`` took 5,123 cycles with
+``BIST_STATUS`` 0x00000001 and ``BIST_FAIL`` 0x00000000, and the faults in
+``u_us.g_bank[5]``, ``u_ds.u_profile`` and ``u_us.u_refund_ram`` set only
+bits 5, 18 and 9 (estimate, abstract SRAM models); ``test-scan-shift``
+passed 19 items (16 chains of 267 to 268 flops, all 4,285 scan flops
+shifted, chain file in agreement); ``test-scan-x`` found all 4,285 scan
+flops known in 4 captures.
 
 2. Memory BIST
 ==============

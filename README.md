@@ -11,50 +11,50 @@ port, March C− memory BIST and full scan. It is specified in
 ordering rules), and `doc/integration.rst` is the datasheet for chip
 integration.
 
-![Routed layout of run 15](doc/images/plcr_routed.png)
+![Routed layout of run 16](doc/images/plcr_routed.png)
 
 ## Status
 
-Not signed off. Run 15, built from RTL to GDS by `make signoff
-SIGNOFF_ARGS=--record` in a clean clone of commit `284e427` and signed off
-in the same clone at `66a01b7` (runs/README.rst, 3.27), reads `SIGNOFF
-FAIL` with two groups failed, `crossings` and `constrained`, both on one
-item: the paths from `scan_in` into the two scan chain heads in the
-register port. Outside shift they carry no data, but sign-off wants them
-timed or bounded to at most 1 ns, and with the shift-hold delay cells that
-those heads need (they are clocked through the clock mux in shift) they
-miss 1 ns by 329 ps. The constraints therefore time them again as the
-1 ns path they are, and their setup miss stands in `signoff/pending` with
-its cause; that configuration has not been run in full. Every other
-group passed in every mode and corner, DRC and LVS included: hold, slew,
-port skew and clock slew, which were open or failing in run 14, all pass.
-Figures come from run 15's sign-off reports (runs/README.rst, 3.27); the
-own checks were last run on run 14 (runs/own_checks.rst).
+Signed off. Run 16 is `make signoff SIGNOFF_ARGS=--record` on 8 threads in
+a clean clone of commit `2952ee1`, built from RTL to GDS and signed off in
+one make (runs/README.rst, 3.30). The sign-off command's verdict:
+
+    SIGNOFF PASS plcr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+`signoff/pending` is empty. The not-applicable groups have nothing to judge
+here: no frozen database is named, ASAP7 has no antenna rules, no view is
+named for rebuild comparison, the block holds no hardened block, no fault
+is planted, and `record` was written by that run rather than compared.
+The own checks ran at the end of the same make on the final database; the
+figures below come from that run's reports. Timing figures on paths that
+touch the SRAMs, power and IR rest on the abstract SRAM views and the
+specification's SRAM powers and are estimates.
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C | worst setup slack +23.4 ps over every mode and corner, extracted, with `scan_in` to the register-port chain heads false; timed as a 1 ns path those miss by 329 ps (`signoff/pending`) | run 15, sign-off |
-| Hold at FF (every mode) | +16.1 ps at FF, +35.3 ps at SS, in `func`, `bist` and `shift` | run 15, sign-off |
-| Clock skew at the port registers ≤ 50 ps | 14.5 ps at SS, 10.4 at TT, 12.8 at FF, none over | run 15, sign-off |
-| Clock slew at TT ≤ 60 ps | 31.9 ps | run 15, sign-off |
-| Slew, capacitance, fanout within Liberty and SDC limits | no pin over (one driver given its SLVT twin on the routed database, 0.280 ns on the pin that read 0.323 ns) | run 15, sign-off and `flow/eco_vt.tcl` |
-| One descriptor and one refund per slot per direction | 4.0 cycles per decision, 4.0 cycles per refund | bench run `workload`, run 15 sign-off |
-| Decision latency ≤ 11 cycles, fixed | 10 cycles in every run (spread 0) | bench, run 15 sign-off |
-| BIST of all 20 macros within 8,000 cycles | 5,123 cycles, per-macro results on the register port | bench run `bist`, run 15 sign-off; runs/test_results.rst |
-| About 50,000 cells (ceiling 50,000 in the limits) | 24,678 cells synthesized, 31,741 placed in the final database | run 15, sign-off |
-| Outline about 2:1 at 53% starting utilization | die 264.60 × 133.38 µm (35,292 µm², goal at most 35,292.4), core 262.44 × 131.22 µm, 53.4% at the start | run 15, sign-off |
-| Static IR in the functional workload | 1.27% (sign-off's `ir`, fed at the M7 pins) | run 15, sign-off |
-| Signal routing on M1 to M7, DRC clean | routed on M2 to M7, 0 router violations, sign-off DRC passed | run 15, sign-off |
-| Power | 108.9 mW in the functional workload (99.2 mW of it in the SRAM views, an estimate) | run 15, sign-off |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C | worst setup slack +23.4 ps over every mode and corner, extracted | run 16, sign-off |
+| Hold at FF (every mode) | +16.1 ps at FF, +35.3 ps at SS, in `func`, `bist` and `shift` | run 16, sign-off |
+| Clock skew at the port registers ≤ 50 ps | 14.5 ps at SS, 10.4 at TT, 12.8 at FF, none over | run 16, sign-off |
+| Clock slew at TT ≤ 60 ps | 31.9 ps | run 16, sign-off |
+| Slew, capacitance, fanout within Liberty and SDC limits | no pin over; worst slew 0.309 ns at SS against 0.32 (one driver given its SLVT twin on the routed database by `flow/eco_vt.tcl`) | run 16, sign-off |
+| One descriptor and one refund per slot per direction | 4.0 cycles per decision, 4.0 cycles per refund | bench run `workload`, run 16 sign-off |
+| Decision latency ≤ 11 cycles, fixed | 10 cycles in every run (spread 0) | bench, run 16 sign-off |
+| BIST of all 20 macros within 8,000 cycles | 5,123 cycles, per-macro results on the register port | bench run `bist`, run 16 sign-off; runs/test_results.rst |
+| About 50,000 cells (ceiling 50,000 in the limits) | 24,678 cells synthesized, 31,741 placed in the final database | run 16, sign-off |
+| Outline about 2:1 at 53% starting utilization | die 264.60 × 133.38 µm (35,292 µm², goal at most 35,292.4), core 262.44 × 131.22 µm, 53.4% at the start | run 16, sign-off and own check `outline` |
+| Static IR in the functional workload | VDD 1.27%, VSS 1.23% (sign-off's `ir`, fed at the M7 pins; estimate) | run 16, sign-off |
+| Signal routing on M1 to M7, DRC clean | routed on M2 to M7, 0 router violations, sign-off DRC and LVS passed | run 16, sign-off |
+| Power | 108.9 mW in the functional workload (99.2 mW of it in the SRAM views, an estimate) | run 16, sign-off |
 
-Own checks (run 14, the last run that they were run on; runs/own_checks.rst):
+Own checks (run 16, at the end of its `make signoff`; runs/own_checks.rst):
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
-| Macro-pin setup slack ≥ 40 ps in `func` at SS | 374.7 ps into the macros, 275.6 ps from read data, extracted wires (estimate: abstract SRAM models) | own check `macro_slack`, run 14 |
-| SLVT ≤ 28% of cells | 5.4% (1,620 of 29,901 cells) | own check `slvt_share`, run 14 |
-| Scan: 16 chains within one flop | 16 chains of 267 to 268 flops, shift simulated through every chain | own check `scan_shift`, run 14 |
-| Static IR ≤ 2% per rail, every macro in BIST | VDD 1.79%, VSS 1.87% with every SRAM in BIST (estimate: SRAM powers of the requirements) | own check `ir_bist`, run 14 |
+| Macro-pin setup slack ≥ 40 ps in `func` at SS | 326.6 ps into the macros, 291.5 ps from read data, extracted wires (estimate: abstract SRAM models) | own check `macro_slack`, run 16 |
+| SLVT ≤ 28% of cells | 5.1% (1,618 of 31,741 cells) | own check `slvt_share`, run 16 |
+| Scan: 16 chains within one flop | 16 chains of 267 to 268 flops, shift simulated through every chain | own check `scan_shift`, run 16 |
+| Static IR ≤ 2% per rail, every macro in BIST | VDD 1.79%, VSS 1.87% with every SRAM in BIST (estimate: SRAM powers of the requirements) | own check `ir_bist`, run 16 |
+| No unknown control output after reset | 9 control outputs known in all 415 samples, RTL and both netlists, `func` and `bist` | own check `reset_x`, run 16 |
 
 ## Release 1.0
 
