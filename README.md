@@ -56,25 +56,32 @@ Own checks (run 16, at the end of its `make signoff`; runs/own_checks.rst):
 | Static IR ≤ 2% per rail, every macro in BIST | VDD 1.79%, VSS 1.87% with every SRAM in BIST (estimate: SRAM powers of the requirements) | own check `ir_bist`, run 16 |
 | No unknown control output after reset | 9 control outputs known in all 415 samples, RTL and both netlists, `func` and `bist` | own check `reset_x`, run 16 |
 
-## Release 1.0
+## Releases
 
-Release 1.0 (tag `v1.0`) rests on run 14 and its hand-off views; run 14
-read `SIGNOFF OPEN` on slew and shift-mode hold (runs/README.rst, 3.22 to
-3.24). No later release has been made: run 15 is not signed off.
+Release 1.1 (tag `v1.1`) rests on run 16 and its hand-off views. After
+run 16's `make signoff`, `signoff run signoff/plcr.toml --release -j 8`
+in the same clone, on the same database, applied the release bars and
+compared the run with `runs/signoff.csv`:
 
-Open now:
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS plcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-- setup on the 1 ns paths from `scan_in` into the register-port chain
-  heads (`signoff/pending`, runs/README.rst 3.27); the fix is to begin
-  every chain on core-clock flops;
-- the routed ECO stage (`make eco`), whose detailed route reworks the whole
-  layout and has not converged (runs/README.rst, 3.26); slew misses that a
-  threshold swap mends are mended by `flow/eco_vt.tcl` in `make signoff`;
-- the hand-off views, BIST and scan runs and own checks have not been run
-  on run 15;
+Release 1.0 (tag `v1.0`) rests on run 14, which read `SIGNOFF OPEN` on
+slew and shift-mode hold (runs/README.rst, 3.22 to 3.24); both are closed
+in run 16.
+
+Open items that sign-off does not judge:
+
+- the routed ECO stage (`make eco`): this OpenROAD's detailed router
+  reworks the whole layout on a routed database, and the stage has not
+  converged (runs/README.rst, 3.26 and 3.29). `make signoff` does not use
+  it; slew misses that a threshold swap mends are mended on the routed
+  database by `flow/eco_vt.tcl`;
 - the Liberty views are written without derates, so a top that applies
   its own 5% keeps only 5% of the SRAMs' 10% (doc/integration.rst);
-- mutant survivors 0, 3 and 9 (runs/function.rst, section 3).
+- mutant survivors 0, 3 and 9 (runs/function.rst, section 3);
+- figures on paths that touch the SRAMs, power and IR rest on the
+  abstract SRAM views and are estimates.
 
 ## Hand-off views
 
