@@ -28,15 +28,24 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j 4
 
 # ------------------------------------------------------------------
-# Full sign-off: the slew swaps on the routed database, every group in
-# every mode, then the own checks
+# Full sign-off: the slew swaps on the routed database, the hand-off views
+# from sign-off's extraction, every group in every mode (the committed
+# views among them, [[rebuilt]]), then the own checks
 # ------------------------------------------------------------------
+# The views need sign-off's parasitics, and the full run compares them with
+# the committed ones, so a run of the parasitics check alone comes first;
+# its extraction equals the full run's.
+EXTRACT = build/signoff/extract
 signoff: finish
 	$(MAKE) --no-print-directory vt-swap; swap=$$?; \
+	$(SIGNOFF) run $(CONFIG) --only parasitics -j 8 --out $(EXTRACT) || swap=1; \
+	$(MAKE) --no-print-directory handoff-views HANDOFF_PARASITICS=$(EXTRACT)/parasitics || swap=1; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/full; status=$$?; \
 	[ $$swap -eq 0 ] || status=1; \
 	$(MAKE) --no-print-directory scan-chains || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	parasitics=$(EXTRACT)/parasitics; [ -f $$parasitics/SS.spef ] || parasitics=build/signoff/full/parasitics; \
+	$(MAKE) --no-print-directory handoff HANDOFF_PARASITICS=$$parasitics \
+	  HANDOFF_REPORT=build/signoff/full/report.json || status=1; \
 	$(MAKE) --no-print-directory test-results || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 

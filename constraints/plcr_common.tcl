@@ -73,9 +73,10 @@ if {$plcr_mode eq "shift"} {
   set_output_delay {*}$core_reference -min 0   [get_ports {us_rfd_ready ds_rfd_ready}]
 
   # scan_in reaches only the SI pin of its chain's head, which captures
-  # only with scan_en at 1. The stitch begins a chain on register-port
-  # flops wherever its strip holds any (flow/scan_stitch.tcl), and those
-  # heads are clocked by reg_clk outside shift, so such a scan_in is given
+  # only with scan_en at 1. The chains follow the clock tree from the
+  # register-port domain on (flow/scan_restitch.tcl), so the first chain
+  # begins on register-port flops, and such heads are clocked by reg_clk
+  # outside shift, so such a scan_in is given
   # against reg_clk, at half its period, and the others against clk. The
   # heads carry shift-hold delay for the clock mux, which a 1 ns
   # clk-to-reg_clk bound leaves no room for (run 15, runs/README.rst 3.27).

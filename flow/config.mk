@@ -123,18 +123,28 @@ export POST_DETAIL_PLACE_TCL = $(PLCR_ROOT)/flow/scan_stitch.tcl
 # The SRAM clock pins leave the clock net before the tree and join the
 # register tree after it (post_cts.tcl). BUFx12 in LVT drives the tree,
 # whose wires are estimated on M5 (set_rc.tcl), and the branches behind the
-# clock gates keep the level count of the ungated ones.
+# clock gates keep the level count of the ungated ones. Leaf clusters hold
+# up to 24 registers within 60 um: the builder's own choice (10 within
+# 50 um for the ungated registers) gave about 430 leaf nets, each a leaf
+# buffer, and a scan link or a short path between two of them needs a
+# hold margin that one within a leaf does not (runs/hold_cells.rst).
 export PRE_CTS_TCL = $(PLCR_ROOT)/flow/cts_pre.tcl
-export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
+export CTS_ARGS    = -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 60 -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 
 # Port budgets follow the built tree, so the SDC is read again after CTS
 # and timing is repaired there.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PLCR_ROOT)/flow/post_cts.tcl
-# Hold is repaired to 30 ps in the estimate. Run 14 repaired to 20 ps and
-# read 6.7 ps at FF at sign-off on its worst path (a register-to-register
-# link in u_us.u_pipe stage 1, behind a clock gate), 13 ps less; a top that
-# times the block flat reads hold some picoseconds worse again, so the
-# block keeps that margin.
-export HOLD_SLACK_MARGIN      = 30
+# Hold is repaired to a margin over the estimate by kind of capture
+# (post_cts.tcl, shift_hold.tcl). HOLD_SLACK_MARGIN, the one that ORFS's
+# repairs use, covers a path or scan link between two flops of one leaf
+# net; every other capture gets CROSS_HOLD_MARGIN through a larger hold
+# uncertainty on its clock pin. The cross margin is the one that held
+# every path before the classes: run 14 repaired to 20 ps and read 6.7 ps
+# at FF at sign-off on its worst path (a register-to-register link in
+# u_us.u_pipe stage 1, behind a clock gate), 13 ps less, and a top that
+# times the block flat reads hold some picoseconds worse again. The
+# differences by class over all endpoints are in runs/hold_cells.rst.
+export HOLD_SLACK_MARGIN      = 10
+export CROSS_HOLD_MARGIN      = 30
 export SETUP_SLACK_MARGIN     = 0

@@ -28,9 +28,19 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/plcr.gds \
 handoff_session = mkdir -p $(HANDOFF_WORK); ( $(2) ) > $(HANDOFF_WORK)/$(1).log 2>&1 || \
                   { tail -n 20 $(HANDOFF_WORK)/$(1).log; echo "handoff: $(1) failed, see $(HANDOFF_WORK)/$(1).log"; exit 1; }
 
-.PHONY: handoff
+.PHONY: handoff handoff-views committed-views
 
 handoff: $(HANDOFF_DIR)/notes.txt
+
+handoff-views: $(HANDOFF_VIEWS)
+
+# The small views are committed in handoff/, and sign-off compares them with
+# the ones that make signoff rebuilds ([[rebuilt]] in signoff/plcr.toml).
+# This target copies the rebuilt ones there after a run that changed them.
+COMMITTED_VIEWS = plcr.lef $(HANDOFF_CORNERS:%=plcr_%.lib) $(HANDOFF_MODES:%=plcr_%.sdc) plcr_scan_chains.txt
+committed-views: $(COMMITTED_VIEWS:%=$(HANDOFF_DIR)/%)
+	mkdir -p handoff
+	cp $^ handoff/
 
 $(HANDOFF_DIR)/notes.txt: $(HANDOFF_VIEWS) $(HANDOFF_REPORT) scripts/handoff_notes.py
 	python3 scripts/handoff_notes.py notes $(HANDOFF_REPORT) $(HANDOFF_ODB) $(HANDOFF_GDS) $(HANDOFF_PARASITICS) $(HANDOFF_DIR)

@@ -275,6 +275,12 @@ detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------
+# Scan chains in the order of the built tree
+# ------------------------------------------------------------------
+source [file join [file dirname [info script]] scan_restitch.tcl]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
 # Constraints on the built tree
 # ------------------------------------------------------------------
 # The port budgets count from the mean arrival of the built tree, so the SDC
@@ -291,6 +297,16 @@ source $::env(PLCR_SDC)
 # stops timing them from here on; the paths from the BIST and scan
 # registers stay timed.
 set_false_path -from [get_ports {bist_mode scan_en}]
+
+# The scan links (flop to SI pin) are hold-repaired in the shift step
+# (shift_hold.tcl) alone, with a margin for each kind of link. Repaired
+# here as well, a link's delay cell went on the flop's output net in front
+# of its functional loads whenever they needed hold delay too (1,320 such
+# cells in run 16, runs/hold_cells.rst). The repair here and the one after
+# global routing therefore leave the SI pins to that step; their setup
+# stays timed. Not a sign-off exception: sign-off reads the mode SDCs,
+# which time every SI pin.
+set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"]
 estimate_parasitics -placement
 
 report_clock_skew -setup
@@ -302,8 +318,8 @@ report_tns
 # ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
-# Setup at the slow corner, then hold at the fast one with
-# HOLD_SLACK_MARGIN. The tree without repair is saved first, so repair
+# Setup at the slow corner, then hold at the fast one with the margins
+# below. The tree without repair is saved first, so repair
 # alone can be rerun. Every SRAM input needs about 50 ps of hold and every
 # scan link a little, which took the stock limit of 20% new buffers
 # (RSZ-0060 at 6,331), so the limit is doubled. Hold repair may use the
@@ -312,6 +328,55 @@ report_tns
 # They are barred again after it, for the later stages.
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 repair_timing_helper -setup -max_buffer_percent 40
+
+# ------------------------------------------------------------------
+# Hold margin by capture
+# ------------------------------------------------------------------
+# The repairs here and after global routing aim at HOLD_SLACK_MARGIN, which
+# covers a path between two flops of one leaf net: launch and capture share
+# the leaf wire, so the estimate and the extraction differ only by that
+# wire and by the data path, which extraction makes slower. Every other
+# capture keeps CROSS_HOLD_MARGIN through a larger hold uncertainty on its
+# clock pin: a flop with a hold path within reach of that margin from a
+# flop of another leaf net, from a port or from an SRAM, and every SRAM.
+# The uncertainty goes into 4_cts.sdc, so the repair after global routing
+# sees the same classes. Sign-off reads the mode SDCs, without it.
+set leaf_margin  $::env(HOLD_SLACK_MARGIN)
+set cross_margin $::env(CROSS_HOLD_MARGIN)
+set cross_extra  [expr {$cross_margin - $leaf_margin}]
+set leaf_clock_pins {}
+set cross_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^(clk|rclk|wclk)$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend cross_clock_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    continue
+  }
+  if {![string match SDFH* [$master getName]]} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  set cross 0
+  foreach path [find_timing_paths -to [get_pins [$inst getName]/D] -path_delay min -slack_max [expr {$cross_margin + 30}] \
+                  -group_path_count 200 -endpoint_path_count 200 -unique_paths_to_endpoint] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} { set cross 1; break }
+    set launch [sta::sta_to_db_inst [get_cells -of_objects $start]]
+    set launch_clock [$launch findITerm CLK]
+    if {[[$launch getMaster] isBlock] || $launch_clock eq "NULL" || [$launch_clock getNet] ne $clock_net} { set cross 1; break }
+  }
+  if {$cross} {
+    lappend cross_clock_pins [get_pins [$inst getName]/CLK]
+  } else {
+    lappend leaf_clock_pins [get_pins [$inst getName]/CLK]
+  }
+}
+set_clock_uncertainty -hold [expr {8 + $cross_extra}] $cross_clock_pins
+utl::info FLW 993 [format "post_cts: hold margin %d ps for %d flops whose near hold paths start on their own leaf net, %d ps for %d other clock pins" \
+  $leaf_margin [llength $leaf_clock_pins] $cross_margin [llength $cross_clock_pins]]
+
 set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
 repair_timing_helper -hold -max_buffer_percent 40

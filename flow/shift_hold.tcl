@@ -54,9 +54,48 @@ foreach pin [get_pins -hierarchical */CLK] {
   set clock_net [[$inst findITerm CLK] getNet]
   if {$clock_net ne "NULL" && [behind_mux $clock_net]} { lappend mux_clock_pins $pin }
 }
+# ------------------------------------------------------------------
+# Margins by kind of capture
+# ------------------------------------------------------------------
+# As after the tree (post_cts.tcl): the repair runs with HOLD_SLACK_MARGIN,
+# which covers a scan link between two flops of one leaf net, and every
+# other capture keeps CROSS_HOLD_MARGIN through a larger hold uncertainty
+# on its clock pin: flops whose SI comes from another leaf net, a chain
+# head or another domain. Their D pins were repaired in func on the same
+# tree with their own class. The flops behind the mux get the mux margin on
+# top.
+set functional_margin $::env(CROSS_HOLD_MARGIN)
+set scan_margin $::env(HOLD_SLACK_MARGIN)
+set extra [expr {$functional_margin - $scan_margin}]
 set mux_margin 60
-set_clock_uncertainty -hold [expr {8 + $mux_margin}] $mux_clock_pins
-utl::info FLW 950 "shift_hold: [llength $mux_clock_pins] register-port flops behind the clock mux, hold uncertainty [expr {8 + $mux_margin}] ps"
+set mux_set [dict create]
+foreach pin $mux_clock_pins { dict set mux_set [get_full_name $pin] 1 }
+set same_leaf {}
+set other_link {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set pin [get_pins [$inst getName]/CLK]
+  if {[dict exists $mux_set [get_full_name $pin]]} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  set si_net [[$inst findITerm SI] getNet]
+  set source NULL
+  if {$si_net ne "NULL"} {
+    foreach iterm [$si_net getITerms] {
+      if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+    }
+  }
+  if {$source ne "NULL" && [string match SDFH* [[$source getMaster] getName]] \
+        && [[$source findITerm CLK] getNet] eq $clock_net} {
+    lappend same_leaf $pin
+  } else {
+    lappend other_link $pin
+  }
+}
+set_clock_uncertainty -hold [expr {8 + $extra + $mux_margin}] $mux_clock_pins
+set_clock_uncertainty -hold [expr {8 + $extra}] $other_link
+set_clock_uncertainty -hold 8 $same_leaf
+utl::info FLW 950 [format "shift_hold: margin %d ps; %d flops linked from their own leaf net; %d others at %d ps; %d register-port flops behind the clock mux at %d ps more" \
+  $scan_margin [llength $same_leaf] [llength $other_link] $functional_margin [llength $mux_clock_pins] $mux_margin]
 
 # ------------------------------------------------------------------
 # Repair
@@ -70,7 +109,7 @@ set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_A
 unset_dont_use $hold_cells
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
+repair_timing -hold -hold_margin $scan_margin -max_buffer_percent 40
 set_dont_use $hold_cells
 
 detailed_placement

@@ -13,8 +13,9 @@ gds   = "build/flow/results/asap7/plcr/vtswap/6_final.gds"
 # ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
-# The flow swaps every flop for SDFH at macro placement and stitches the
-# chains after detailed placement (flow/scan_stitch.tcl). With scan_en low
+# The flow swaps every flop for SDFH at macro placement, stitches the
+# chains after detailed placement (flow/scan_stitch.tcl) and orders each
+# chain on the built clock tree (flow/scan_restitch.tcl). With scan_en low
 # the SI pins are unused and the design is the RTL's.
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -40,7 +40,7 @@ specification's SRAM powers and are estimates.
 | One descriptor and one refund per slot per direction | 4.0 cycles per decision, 4.0 cycles per refund | bench run `workload`, run 16 sign-off |
 | Decision latency ≤ 11 cycles, fixed | 10 cycles in every run (spread 0) | bench, run 16 sign-off |
 | BIST of all 20 macros within 8,000 cycles | 5,123 cycles, per-macro results on the register port | bench run `bist`, run 16 sign-off; runs/test_results.rst |
-| About 50,000 cells (ceiling 50,000 in the limits) | 24,678 cells synthesized, 31,741 placed in the final database | run 16, sign-off |
+| About 25,000 cells at NUM_BANKS = 8 (ceiling 50,000 in the limits). The plan's 50,000 was corrected after the first synthesis gave 25,294 cells at 8 banks, and 9 or 10 banks do not fit the 2:1 outline (runs/README.rst, 3.6) | 24,678 cells synthesized, 31,741 placed in the final database | run 16, sign-off |
 | Outline about 2:1 at 53% starting utilization | die 264.60 × 133.38 µm (35,292 µm², goal at most 35,292.4), core 262.44 × 131.22 µm, 53.4% at the start | run 16, sign-off and own check `outline` |
 | Static IR in the functional workload | VDD 1.27%, VSS 1.23% (sign-off's `ir`, fed at the M7 pins; estimate) | run 16, sign-off |
 | Signal routing on M1 to M7, DRC clean | routed on M2 to M7, 0 router violations, sign-off DRC and LVS passed | run 16, sign-off |
@@ -58,7 +58,7 @@ Own checks (run 16, at the end of its `make signoff`; runs/own_checks.rst):
 
 ## Releases
 
-Release 1.1 (tag `v1.1`) rests on run 16 and its hand-off views. After
+Release 1.1 (commit `f5dd871`) rests on run 16 and its hand-off views. After
 run 16's `make signoff`, `signoff run signoff/plcr.toml --release -j 8`
 in the same clone, on the same database, applied the release bars and
 compared the run with `runs/signoff.csv`:
@@ -66,7 +66,7 @@ compared the run with `runs/signoff.csv`:
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS plcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Release 1.0 (tag `v1.0`) rests on run 14, which read `SIGNOFF OPEN` on
+Release 1.0 (commit `e3e53be`) rests on run 14, which read `SIGNOFF OPEN` on
 slew and shift-mode hold (runs/README.rst, 3.22 to 3.24); both are closed
 in run 16.
 
