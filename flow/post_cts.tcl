@@ -298,15 +298,52 @@ source $::env(PLCR_SDC)
 # registers stay timed.
 set_false_path -from [get_ports {bist_mode scan_en}]
 
-# The scan links (flop to SI pin) are hold-repaired in the shift step
-# (shift_hold.tcl) alone, with a margin for each kind of link. Repaired
-# here as well, a link's delay cell went on the flop's output net in front
-# of its functional loads whenever they needed hold delay too (1,320 such
-# cells in run 16, runs/hold_cells.rst). The repair here and the one after
-# global routing therefore leave the SI pins to that step; their setup
-# stays timed. Not a sign-off exception: sign-off reads the mode SDCs,
-# which time every SI pin.
-set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"]
+# The scan links between flops of one clock domain are hold-repaired in
+# the shift step (shift_hold.tcl) alone, with a margin for each kind of
+# link: those flops see the same tree in every mode. Repaired here as
+# well, a link's delay cell went on the flop's output net in front of its
+# functional loads whenever they needed hold delay too (1,320 such cells
+# in run 16, runs/hold_cells.rst). The repair here and the one after
+# global routing therefore leave those SI pins to that step; their setup
+# stays timed. Chain heads and the link from the register-port domain into
+# the core one are timed on other clocks outside shift and stay in every
+# repair. Not a sign-off exception: sign-off reads the mode SDCs, which
+# time every SI pin.
+proc clock_domain {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return [$net getName] }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return [$net getName]
+    }
+  }
+}
+set shift_only_links {}
+set shift_only [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set si_net [[$inst findITerm SI] getNet]
+  if {$si_net eq "NULL"} continue
+  set source NULL
+  foreach iterm [$si_net getITerms] {
+    if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+  }
+  if {$source eq "NULL" || ![string match SDFH* [[$source getMaster] getName]]} continue
+  if {[clock_domain [[$source findITerm CLK] getNet]] eq [clock_domain [[$inst findITerm CLK] getNet]]} {
+    lappend shift_only_links [get_pins [$inst getName]/SI]
+    dict set shift_only [$inst getName] 1
+  }
+}
+set_false_path -hold -to $shift_only_links
+utl::info FLW 994 "post_cts: [llength $shift_only_links] scan links within one domain left to the shift step"
 estimate_parasitics -placement
 
 report_clock_skew -setup
@@ -344,6 +381,19 @@ repair_timing_helper -setup -max_buffer_percent 40
 set leaf_margin  $::env(HOLD_SLACK_MARGIN)
 set cross_margin $::env(CROSS_HOLD_MARGIN)
 set cross_extra  [expr {$cross_margin - $leaf_margin}]
+# a near hold path into the D pin from a port, an SRAM or another leaf net
+proc cross_path {inst clock_net slack_limit} {
+  foreach path [find_timing_paths -to [get_pins [$inst getName]/D] -path_delay min -slack_max $slack_limit \
+                  -group_path_count 200 -endpoint_path_count 200 -unique_paths_to_endpoint] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} { return 1 }
+    set launch [sta::sta_to_db_inst [get_cells -of_objects $start]]
+    set launch_clock [$launch findITerm CLK]
+    if {[[$launch getMaster] isBlock] || $launch_clock eq "NULL" || [$launch_clock getNet] ne $clock_net} { return 1 }
+  }
+  return 0
+}
+
 set leaf_clock_pins {}
 set cross_clock_pins {}
 foreach inst [$block getInsts] {
@@ -358,15 +408,9 @@ foreach inst [$block getInsts] {
   }
   if {![string match SDFH* [$master getName]]} continue
   set clock_net [[$inst findITerm CLK] getNet]
-  set cross 0
-  foreach path [find_timing_paths -to [get_pins [$inst getName]/D] -path_delay min -slack_max [expr {$cross_margin + 30}] \
-                  -group_path_count 200 -endpoint_path_count 200 -unique_paths_to_endpoint] {
-    set start [get_property $path startpoint]
-    if {[get_property $start is_port]} { set cross 1; break }
-    set launch [sta::sta_to_db_inst [get_cells -of_objects $start]]
-    set launch_clock [$launch findITerm CLK]
-    if {[[$launch getMaster] isBlock] || $launch_clock eq "NULL" || [$launch_clock getNet] ne $clock_net} { set cross 1; break }
-  }
+  # a chain head or a link from another domain is repaired here too
+  set cross [expr {[[$inst findITerm SI] getNet] ne "NULL" && ![dict exists $shift_only [$inst getName]]}]
+  if {!$cross} { set cross [cross_path $inst $clock_net [expr {$cross_margin + 30}]] }
   if {$cross} {
     lappend cross_clock_pins [get_pins [$inst getName]/CLK]
   } else {

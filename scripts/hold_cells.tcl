@@ -81,6 +81,8 @@ if {[info exists ::env(PLCR_SPEF)] && $::env(PLCR_SPEF) ne ""} {
   # the flow's own estimate (clock wires on M5)
   if {![info exists ::env(PLATFORM_DIR)]} { set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7 }
   source flow/set_rc.tcl
+  # the estimate in set_rc.tcl does not stick before the first timing update
+  estimate_parasitics -placement
   set parasitics "placement estimate"
 }
 puts "hold_cells: $odb, corner $corner, mode $mode, parasitics $parasitics, [llength $hold_cells] hold cells"

@@ -13,7 +13,8 @@
 # cell is added), scripts/hold_margin.py gives the estimate-to-extraction
 # difference of each endpoint class, from which the repair margins follow.
 # For each endpoint: the pin kind, the worst hold path's start, whether
-# launch and capture share a leaf net or a clock gate, and the slack.
+# launch and capture share a leaf net or a clock gate (in shift, and
+# whether the capture is behind the clock mux), and the slack.
 # A report, not a check: it stops on a missing input.
 set own_check_key hold_margin
 source [file dirname [info script]]/own_check.tcl
@@ -46,6 +47,8 @@ if {[info exists ::env(PLCR_SPEF)] && $::env(PLCR_SPEF) ne ""} {
   # the flow's own estimate (clock wires on M5)
   if {![info exists ::env(PLATFORM_DIR)]} { set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7 }
   source flow/set_rc.tcl
+  # the estimate in set_rc.tcl does not stick before the first timing update
+  estimate_parasitics -placement
   set parasitics "placement estimate"
 }
 set block [ord::get_db_block]
@@ -61,6 +64,25 @@ proc gate_of {net} {
     set master [[$driver getMaster] getName]
     if {![regexp {^(BUF|INV)} $master]} { return [$driver getName] }
     set net [[$driver findITerm A] getNet]
+  }
+}
+
+# a clock net behind the register-port clock mux (a logic cell in the tree)
+proc behind_mux {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return 1
+    }
   }
 }
 
@@ -105,6 +127,10 @@ foreach entry $endpoints {
         set link gate
       }
     }
+  }
+  set capture_clock [[$iterm getInst] findITerm CLK]
+  if {$mode eq "shift" && $capture_clock ne "NULL" && [$capture_clock getNet] ne "NULL" && [behind_mux [$capture_clock getNet]]} {
+    set link "mux $link"
   }
   puts $out [join [list $name $kind $start $link [format %.2f [sta::time_sta_ui [$path slack]]]] "\t"]
   incr timed
