@@ -135,16 +135,20 @@ export CTS_ARGS    = -sink_clustering_enable -sink_clustering_size 24 -sink_clus
 # and timing is repaired there.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PLCR_ROOT)/flow/post_cts.tcl
-# Hold is repaired to a margin over the estimate by kind of capture
-# (post_cts.tcl, shift_hold.tcl). HOLD_SLACK_MARGIN, the one that ORFS's
-# repairs use, covers a path or scan link between two flops of one leaf
-# net; every other capture gets CROSS_HOLD_MARGIN through a larger hold
-# uncertainty on its clock pin. The cross margin is the one that held
-# every path before the classes: run 14 repaired to 20 ps and read 6.7 ps
-# at FF at sign-off on its worst path (a register-to-register link in
-# u_us.u_pipe stage 1, behind a clock gate), 13 ps less, and a top that
-# times the block flat reads hold some picoseconds worse again. The
-# differences by class over all endpoints are in runs/hold_cells.rst.
+# Hold is repaired to a margin over the placement estimate by kind of
+# capture (post_cts.tcl, shift_hold.tcl), set from the loss of hold slack
+# from that estimate to the extraction in run 16, over every flop and SRAM
+# input at FF (runs/hold_cells.rst, 2), with about 6 ps more for a top
+# that times the block flat. Largest losses by class: 8.6 ps between flops
+# of one leaf net, 17.4 ps between flops of different leaf nets, 22.3 ps
+# from ports, 29.4 ps into SRAMs, 29.7 ps at the chain heads behind the
+# register-port clock mux; the other captures behind the mux lost at most
+# 14.3 ps, so the 60 ps added there after run 12 (whose mux branch still
+# held the delay string that post_cts.tcl now takes out) is cut to 10.
+# HOLD_SLACK_MARGIN is the one that ORFS's repairs use, the others come as
+# hold uncertainty on the clock pins.
 export HOLD_SLACK_MARGIN      = 10
-export CROSS_HOLD_MARGIN      = 30
+export CROSS_HOLD_MARGIN      = 25
+export PORT_HOLD_MARGIN       = 30
+export MUX_HOLD_MARGIN        = 10
 export SETUP_SLACK_MARGIN     = 0

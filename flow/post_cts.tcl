@@ -370,56 +370,60 @@ repair_timing_helper -setup -max_buffer_percent 40
 # Hold margin by capture
 # ------------------------------------------------------------------
 # The repairs here and after global routing aim at HOLD_SLACK_MARGIN, which
-# covers a path between two flops of one leaf net: launch and capture share
-# the leaf wire, so the estimate and the extraction differ only by that
-# wire and by the data path, which extraction makes slower. Every other
-# capture keeps CROSS_HOLD_MARGIN through a larger hold uncertainty on its
-# clock pin: a flop with a hold path within reach of that margin from a
-# flop of another leaf net, from a port or from an SRAM, and every SRAM.
-# The uncertainty goes into 4_cts.sdc, so the repair after global routing
-# sees the same classes. Sign-off reads the mode SDCs, without it.
+# covers a path between two flops of one leaf net. The other captures get
+# the rest of their margin as hold uncertainty on the clock pin: paths from
+# flops of other leaf nets CROSS_HOLD_MARGIN, and paths from ports, from
+# SRAMs or into SRAMs, chain heads and the link from the register-port
+# domain PORT_HOLD_MARGIN. A flop takes the largest class among its hold
+# paths within reach of that margin. The margins follow the loss of hold
+# slack from this estimate to the extraction, by class, in run 16
+# (runs/hold_cells.rst, 2). The uncertainty goes into 4_cts.sdc, so the
+# repair after global routing sees the same classes. Sign-off reads the
+# mode SDCs, without it.
 set leaf_margin  $::env(HOLD_SLACK_MARGIN)
 set cross_margin $::env(CROSS_HOLD_MARGIN)
-set cross_extra  [expr {$cross_margin - $leaf_margin}]
-# a near hold path into the D pin from a port, an SRAM or another leaf net
-proc cross_path {inst clock_net slack_limit} {
+set port_margin  $::env(PORT_HOLD_MARGIN)
+
+# the class of the near hold paths into a D pin: leaf, cross or port
+proc capture_class {inst clock_net slack_limit} {
+  set class leaf
   foreach path [find_timing_paths -to [get_pins [$inst getName]/D] -path_delay min -slack_max $slack_limit \
                   -group_path_count 200 -endpoint_path_count 200 -unique_paths_to_endpoint] {
     set start [get_property $path startpoint]
-    if {[get_property $start is_port]} { return 1 }
+    if {[get_property $start is_port]} { return port }
     set launch [sta::sta_to_db_inst [get_cells -of_objects $start]]
+    if {[[$launch getMaster] isBlock]} { return port }
     set launch_clock [$launch findITerm CLK]
-    if {[[$launch getMaster] isBlock] || $launch_clock eq "NULL" || [$launch_clock getNet] ne $clock_net} { return 1 }
+    if {$launch_clock eq "NULL" || [$launch_clock getNet] ne $clock_net} { set class cross }
   }
-  return 0
+  return $class
 }
 
-set leaf_clock_pins {}
-set cross_clock_pins {}
+set class_pins [dict create leaf {} cross {} port {}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     foreach iterm [$inst getITerms] {
       if {[regexp {^(clk|rclk|wclk)$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-        lappend cross_clock_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        dict lappend class_pins port [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
       }
     }
     continue
   }
   if {![string match SDFH* [$master getName]]} continue
-  set clock_net [[$inst findITerm CLK] getNet]
   # a chain head or a link from another domain is repaired here too
-  set cross [expr {[[$inst findITerm SI] getNet] ne "NULL" && ![dict exists $shift_only [$inst getName]]}]
-  if {!$cross} { set cross [cross_path $inst $clock_net [expr {$cross_margin + 30}]] }
-  if {$cross} {
-    lappend cross_clock_pins [get_pins [$inst getName]/CLK]
+  if {[[$inst findITerm SI] getNet] ne "NULL" && ![dict exists $shift_only [$inst getName]]} {
+    set class port
   } else {
-    lappend leaf_clock_pins [get_pins [$inst getName]/CLK]
+    set class [capture_class $inst [[$inst findITerm CLK] getNet] [expr {$port_margin + 30}]]
   }
+  dict lappend class_pins $class [get_pins [$inst getName]/CLK]
 }
-set_clock_uncertainty -hold [expr {8 + $cross_extra}] $cross_clock_pins
-utl::info FLW 993 [format "post_cts: hold margin %d ps for %d flops whose near hold paths start on their own leaf net, %d ps for %d other clock pins" \
-  $leaf_margin [llength $leaf_clock_pins] $cross_margin [llength $cross_clock_pins]]
+set_clock_uncertainty -hold [expr {8 + $cross_margin - $leaf_margin}] [dict get $class_pins cross]
+set_clock_uncertainty -hold [expr {8 + $port_margin - $leaf_margin}] [dict get $class_pins port]
+utl::info FLW 993 [format "post_cts: hold margins %d, %d and %d ps for %d, %d and %d clock pins (leaf, cross, port)" \
+  $leaf_margin $cross_margin $port_margin [llength [dict get $class_pins leaf]] [llength [dict get $class_pins cross]] \
+  [llength [dict get $class_pins port]]]
 
 set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells

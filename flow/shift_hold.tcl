@@ -25,8 +25,8 @@ set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_
 # Register-port flops behind the clock mux
 # ------------------------------------------------------------------
 # Run 12 repaired these captures to +0.2 ps in the placement estimate and
-# read -59.3 ps at sign-off: the mux and its branch come out about 60 ps
-# later once routed. Their hold checks get that much more uncertainty here,
+# read -59.3 ps at sign-off: the mux and its branch come out later once
+# routed. Their hold checks get MUX_HOLD_MARGIN more uncertainty here,
 # which costs a few delay cells on the register-port inputs, whose own
 # setup budget is 4 ns on reg_clk.
 proc behind_mux {net} {
@@ -58,19 +58,20 @@ foreach pin [get_pins -hierarchical */CLK] {
 # Margins by kind of capture
 # ------------------------------------------------------------------
 # As after the tree (post_cts.tcl): the repair runs with HOLD_SLACK_MARGIN,
-# which covers a scan link between two flops of one leaf net, and every
-# other capture keeps CROSS_HOLD_MARGIN through a larger hold uncertainty
-# on its clock pin: flops whose SI comes from another leaf net, a chain
-# head or another domain. Their D pins were repaired in func on the same
-# tree with their own class. The flops behind the mux get the mux margin on
-# top.
-set functional_margin $::env(CROSS_HOLD_MARGIN)
-set scan_margin $::env(HOLD_SLACK_MARGIN)
-set extra [expr {$functional_margin - $scan_margin}]
-set mux_margin 60
+# which covers a scan link between two flops of one leaf net, and the
+# other captures get the rest of their margin as hold uncertainty on the
+# clock pin: a link from a flop of another leaf net CROSS_HOLD_MARGIN, a
+# chain head or a link from another domain PORT_HOLD_MARGIN. The flops
+# behind the mux take the port margin and MUX_HOLD_MARGIN on top. Their D
+# pins were repaired in func on the same tree with their own class.
+set scan_margin  $::env(HOLD_SLACK_MARGIN)
+set cross_margin $::env(CROSS_HOLD_MARGIN)
+set port_margin  $::env(PORT_HOLD_MARGIN)
+set mux_margin   $::env(MUX_HOLD_MARGIN)
 set mux_set [dict create]
 foreach pin $mux_clock_pins { dict set mux_set [get_full_name $pin] 1 }
 set same_leaf {}
+set other_leaf {}
 set other_link {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -84,18 +85,21 @@ foreach inst [[ord::get_db_block] getInsts] {
       if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
     }
   }
-  if {$source ne "NULL" && [string match SDFH* [[$source getMaster] getName]] \
-        && [[$source findITerm CLK] getNet] eq $clock_net} {
+  if {$source eq "NULL" || ![string match SDFH* [[$source getMaster] getName]] || [behind_mux [[$source findITerm CLK] getNet]]} {
+    lappend other_link $pin
+  } elseif {[[$source findITerm CLK] getNet] eq $clock_net} {
     lappend same_leaf $pin
   } else {
-    lappend other_link $pin
+    lappend other_leaf $pin
   }
 }
-set_clock_uncertainty -hold [expr {8 + $extra + $mux_margin}] $mux_clock_pins
-set_clock_uncertainty -hold [expr {8 + $extra}] $other_link
+set_clock_uncertainty -hold [expr {8 + $port_margin - $scan_margin + $mux_margin}] $mux_clock_pins
+set_clock_uncertainty -hold [expr {8 + $port_margin - $scan_margin}] $other_link
+set_clock_uncertainty -hold [expr {8 + $cross_margin - $scan_margin}] $other_leaf
 set_clock_uncertainty -hold 8 $same_leaf
-utl::info FLW 950 [format "shift_hold: margin %d ps; %d flops linked from their own leaf net; %d others at %d ps; %d register-port flops behind the clock mux at %d ps more" \
-  $scan_margin [llength $same_leaf] [llength $other_link] $functional_margin [llength $mux_clock_pins] $mux_margin]
+utl::info FLW 950 [format "shift_hold: margins %d, %d, %d and %d ps for %d flops linked within a leaf net, %d across, %d heads or domain links and %d behind the clock mux" \
+  $scan_margin $cross_margin $port_margin [expr {$port_margin + $mux_margin}] \
+  [llength $same_leaf] [llength $other_leaf] [llength $other_link] [llength $mux_clock_pins]]
 
 # ------------------------------------------------------------------
 # Repair

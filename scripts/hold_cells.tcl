@@ -204,13 +204,18 @@ foreach inst $hold_cells {
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name $end_pin]
     set end_name [expr {[get_property $end_pin is_port] ? "port" : [get_property $end_pin lib_pin_name]}]
+    # the path's points begin at the launch pin's output; the launch clock
+    # arrival follows from the capture arrival and the skew
+    set capture_clock [sta::time_sta_ui [$path target_clk_delay]]
+    set launch_clock ""
     set clock_to_q ""
-    if {[llength $points] > 1 && ![get_property $start_pin is_port]} {
-      set clock_to_q [expr {[get_property [lindex $points 1] arrival] - [get_property [lindex $points 0] arrival]}]
+    if {![get_property $start_pin is_port]} {
+      set launch_clock [expr {$capture_clock + [sta::time_sta_ui [$path clk_skew]]}]
+      set clock_to_q [expr {[get_property [lindex $points 0] arrival] - $launch_clock}]
     }
     # the path-end methods give seconds, the properties user units (ps)
-    lappend row $start $end $end_name [fmt [sta::time_sta_ui [$path slack]]] [fmt [sta::time_sta_ui [$path source_clk_latency]]] \
-      [fmt [sta::time_sta_ui [$path target_clk_delay]]] [fmt $clock_to_q] [fmt [sta::time_sta_ui [$path margin]]] [fmt [hold_delay_on $points]]
+    lappend row $start $end $end_name [fmt [sta::time_sta_ui [$path slack]]] [fmt $launch_clock] \
+      [fmt $capture_clock] [fmt $clock_to_q] [fmt [sta::time_sta_ui [$path margin]]] [fmt [hold_delay_on $points]]
   }
   puts $out [join $row "\t"]
 }
