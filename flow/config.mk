@@ -136,10 +136,11 @@ export CTS_ARGS    = -sink_clustering_enable -sink_clustering_size 24 -sink_clus
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PLCR_ROOT)/flow/post_cts.tcl
 # Hold is repaired to a margin over the placement estimate by kind of
-# capture (post_cts.tcl, shift_hold.tcl), set from the loss of hold slack
-# from that estimate to the extraction in run 16, over every flop and SRAM
-# input at FF (runs/hold_cells.rst, 2), with about 6 ps more for a top
-# that times the block flat. Largest losses by class: 8.6 ps between flops
+# capture (post_cts.tcl, shift_hold.tcl), each above the largest loss of
+# hold slack from that estimate to the extraction in run 16 over the flop
+# and SRAM inputs of its class at FF (runs/hold_cells.rst, 2), with 7 to
+# 8 ps more across leaf nets and from ports, where a top that times the
+# block flat reads a little worse. Largest losses by class: 8.6 ps between flops
 # of one leaf net, 17.4 ps between flops of different leaf nets, 22.3 ps
 # from ports, 29.4 ps into SRAMs, 29.7 ps at the chain heads behind the
 # register-port clock mux; the other captures behind the mux lost at most

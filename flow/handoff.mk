@@ -88,3 +88,15 @@ $(HANDOFF_DIR)/plcr_%.lib: $(HANDOFF_DIR)/plcr_func.sdc $(HANDOFF_DIR)/plcr_%.sp
 	  HANDOFF_SDC=$(HANDOFF_DIR)/plcr_func.sdc HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/plcr_func_model_$*.sdc \
 	  HANDOFF_LIB=$@ $(HANDOFF_OPENROAD) scripts/handoff_liberty.tcl)
 	@echo "handoff: $@"
+
+# ------------------------------------------------------------------
+# Clock-to-output of the models against derated flat timing
+# ------------------------------------------------------------------
+# Not among the own checks: the models carry no derates, which the model
+# tool sets aside, so this misses on every run (doc/integration.rst, 9.2).
+.PHONY: check-liberty-arc
+check-liberty-arc: $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/plcr_%.lib) $(HANDOFF_DIR)/plcr_func.sdc
+	status=0; for corner in $(HANDOFF_CORNERS); do \
+	  PLCR_ARC_CORNER=$$corner PLCR_ODB=$(HANDOFF_ODB) FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp \
+	    openroad -no_init -no_splash -threads 3 -exit scripts/check_liberty_arc.tcl || status=1; \
+	done; exit $$status

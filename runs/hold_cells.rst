@@ -33,3 +33,76 @@ leaf net (``leaf``), under one clock gate (``gate``), from a port
 register-port clock mux is marked ``mux``. The tables below are printed
 by ``scripts/hold_cells.py`` and ``scripts/hold_margin.py`` and copied
 here as they came.
+
+2. Estimate to extraction (run 16)
+==================================
+
+Run 16 was rebuilt from commit ``f5dd871`` in a clean clone (the same
+cell counts and slacks as run 16 at every stage compared). ``make
+hold-margin`` timed every flop input and SRAM input at FF on its
+global-route database with the placement estimate, the one that the
+repairs after the tree and in the shift step use, and on its routed
+database with the flow's extraction. A loss is the estimate's slack less
+the extracted one, taken over the endpoints within 60 ps of zero in the
+estimate, since the margin decides only those.
+
+    Hold slack lost from the placement estimate to the extraction, run 16 (rebuilt), func, by endpoint class
+    (10025 endpoints timed in both; 10025 and 10025 in each file).
+
+    ========  =====  =========  =============  ============  ===========  ===========  ==================
+    Endpoint  Link   Endpoints  near (<60 ps)  mean loss ps  p99 loss ps  max loss ps  worst extracted ps
+    ========  =====  =========  =============  ============  ===========  ===========  ==================
+    D         gate   80         27             -0.3          4.0          4.0          31.8
+    D         leaf   871        820            -0.2          0.8          2.4          29.7
+    D         other  3132       1929           -0.9          9.2          14.9         23.2
+    D         port   193        104            -7.0          18.6         22.3         20.6
+    SI        gate   581        385            -0.0          3.8          17.1         25.1
+    SI        leaf   1560       895            -0.2          4.6          8.6          26.5
+    SI        other  2126       1719           -0.7          9.6          17.4         16.1
+    SI        port   16         12             4.3           11.9         11.9         25.4
+    sram      other  1466       525            -5.2          19.3         29.4         19.3
+    ========  =====  =========  =============  ============  ===========  ===========  ==================
+
+    Hold slack lost from the placement estimate to the extraction, run 16 (rebuilt), shift, by endpoint class
+    (9732 endpoints timed in both; 9732 and 9732 in each file).
+
+    ========  =========  =========  =============  ============  ===========  ===========  ==================
+    Endpoint  Link       Endpoints  near (<60 ps)  mean loss ps  p99 loss ps  max loss ps  worst extracted ps
+    ========  =========  =========  =============  ============  ===========  ===========  ==================
+    D         gate       73         27             -0.3          4.0          4.0          31.8
+    D         leaf       855        821            -0.2          0.8          2.4          29.7
+    D         mux gate   2          0              -             -            -            113.3
+    D         mux leaf   13         0              -             -            -            119.0
+    D         mux other  36         0              -             -            -            94.7
+    D         mux port   52         0              -             -            -            90.5
+    D         other      2650       1946           -0.9          9.2          14.9         23.2
+    D         port       150        27             2.2           18.9         18.9         31.1
+    SI        gate       569        385            -0.0          3.8          17.1         25.1
+    SI        leaf       1495       895            -0.2          4.6          8.6          26.5
+    SI        mux gate   12         0              -             -            -            98.1
+    SI        mux leaf   65         0              -             -            -            92.7
+    SI        mux other  22         0              -             -            -            120.0
+    SI        mux port   4          0              -             -            -            62.4
+    SI        other      2106       1718           -0.7          9.6          17.4         16.1
+    SI        port       12         2              15.0          18.7         18.7         35.9
+    sram      other      1502       533            -5.3          18.4         27.8         19.3
+    sram      port       114        1              5.5           5.5          5.5          43.9
+    ========  =========  =========  =============  ============  ===========  ===========  ==================
+
+
+Between flops of one leaf net the largest loss is 8.6 ps (SI) and 2.4 ps
+(D), across leaf nets 17.4 ps (SI) and 14.9 ps (D), from ports 22.3 ps,
+into the SRAMs 29.4 ps. Behind the register-port clock mux no endpoint
+came within 60 ps in the estimate: over all 206 of them the largest loss
+was 29.7 ps at the four chain heads (``SI mux port``), 14.3 ps from the
+register-port inputs and under 4 ps for the rest, with at least 62.4 ps
+left after extraction. The flow therefore repairs to 10 ps within a leaf
+net, 25 ps across leaf nets and 30 ps for ports, SRAMs, chain heads and
+the link from the register-port domain (``flow/config.mk``). Each margin
+lies above the largest loss of its class; across leaf nets and from ports
+7 to 8 ps remain for a top that times the block flat, within a leaf net
+1.4 ps and into the SRAMs 0.6 ps (as in run 16, where the SRAM inputs
+were at 30 ps too), with sign-off's 8 ps hold uncertainty on top. The 60 ps
+that the shift step added behind the clock mux since run 12, whose mux
+branch still carried the delay string that ``flow/post_cts.tcl`` now takes
+out, becomes 10 ps on top of the port margin.

@@ -4,7 +4,9 @@
 # Usage: openroad -no_init -no_splash -exit scripts/check_liberty_arc.tcl
 #   PLCR_ARC_CORNER  SS (default) or FF
 #   PLCR_ARC_PORT    output port of the arc (default bist_done)
-#   PLCR_LIB         model (default build/handoff/plcr_CORNER.lib)
+#   PLCR_LIB_SS, PLCR_LIB_FF
+#                    model of the corner (default build/handoff/plcr_SS.lib
+#                    and plcr_FF.lib)
 #   PLCR_ODB         database of the model (default: 6_final of the flow)
 #   PLCR_SPEF        parasitics (default build/handoff/plcr_CORNER.spef)
 #   PLCR_SDC         resolved functional constraints with their derates
@@ -18,16 +20,15 @@ proc setting {name fallback} {
 }
 set corner [setting PLCR_ARC_CORNER SS]
 set port   [setting PLCR_ARC_PORT bist_done]
-set model  [setting PLCR_LIB build/handoff/plcr_$corner.lib]
+set model  [setting PLCR_LIB_$corner build/handoff/plcr_$corner.lib]
 set odb    [own_database 6_final]
 set spef   [setting PLCR_SPEF build/handoff/plcr_$corner.spef]
 set sdc    [setting PLCR_SDC build/handoff/plcr_func.sdc]
 
-# The model has no clock slew axis, so the slew that the port's driving
-# cell gives the clock root is not in it (about 1 ps), and the table is
-# interpolated over load. A derate left out of the arc is 5% of it, over
-# 20 ps at either corner.
-set tolerance 5.0
+# The model has no clock slew axis, so it leaves out the slower edge that
+# the port's driving cell gives the clock root, 7 ps (1.4%) on bist_done
+# at SS. A derate missing from the arc is 5% of it.
+set tolerance 0.02
 
 foreach {label file} [list model $model database $odb parasitics $spef constraints $sdc] {
   if {$file eq "" || ![file exists $file]} {
@@ -163,9 +164,10 @@ if {$status || [dict size $wrapped] != 2} {
 # ------------------------------------------------------------------
 foreach edge {rise fall} {
   set difference [expr {[dict get $wrapped $edge] - [dict get $flat $edge]}]
-  set text [format "%s: clk to %s %s, model %.1f ps, flat derated %.1f ps, difference %+.1f ps (tolerance %.1f)" \
-    $corner $port $edge [dict get $wrapped $edge] [dict get $flat $edge] $difference $tolerance]
-  if {abs($difference) <= $tolerance} {
+  set limit [expr {$tolerance * [dict get $flat $edge]}]
+  set text [format "%s: clk to %s %s, model %.1f ps, flat %.1f ps, difference %+.1f ps (limit %.1f ps, %.0f%%)" \
+    $corner $port $edge [dict get $wrapped $edge] [dict get $flat $edge] $difference $limit [expr {100 * $tolerance}]]
+  if {abs($difference) <= $limit} {
     pass $text
   } else {
     miss $text

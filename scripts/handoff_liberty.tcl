@@ -24,10 +24,12 @@ handoff_check_annotation
 # ------------------------------------------------------------------
 # The functional constraints without input drivers and derates. The
 # model tool adds the clock port's driving cell to every arc (25 ps),
-# which a top that drives the port counts again. It also applies the
-# derates only after a timing update (run 12, bist_done at SS: 476.7 ps
-# fresh, 487.7 ps after an update, 502.6 ps derated in flat timing), so
-# the models are written without them and the top derates the model.
+# which a top that drives the port counts again. It also sets the
+# derates aside while it times the block, and after a full timing update
+# only the clock-to-output arcs keep part of them (bist_done at SS:
+# 474.8 ps without, 486.8 ps after an update, 500.7 ps derated in flat
+# timing). The models are written without derates, and the top derates
+# the model.
 set handle [open $::env(HANDOFF_SDC)]
 set lines [split [read $handle] "\n"]
 close $handle

@@ -77,8 +77,11 @@ Open items that sign-off does not judge:
   converged (runs/README.rst, 3.26 and 3.29). `make signoff` does not use
   it; slew misses that a threshold swap mends are mended on the routed
   database by `flow/eco_vt.tcl`;
-- the Liberty views are written without derates, so a top that applies
-  its own 5% keeps only 5% of the SRAMs' 10% (doc/integration.rst);
+- the Liberty views are written without derates, because
+  `write_timing_model` sets the SDC's derates aside while it times the
+  block (`make check-liberty-arc` misses by 32.8 ps at SS on run 16), so a
+  top that applies its own 5% keeps only 5% of the SRAMs' 10%
+  (doc/integration.rst);
 - mutant survivors 0, 3 and 9 (runs/function.rst, section 3);
 - figures on paths that touch the SRAMs, power and IR rest on the
   abstract SRAM views and are estimates.
