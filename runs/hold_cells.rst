@@ -106,3 +106,50 @@ were at 30 ps too), with sign-off's 8 ps hold uncertainty on top. The 60 ps
 that the shift step added behind the clock mux since run 12, whose mux
 branch still carried the delay string that ``flow/post_cts.tcl`` now takes
 out, becomes 10 ps on top of the port margin.
+
+3. Hold cells of run 16
+=======================
+
+``make hold-cells`` on run 16 (rebuilt), with the flow's extraction of the
+routed database at FF (``HOLD_SPEF``), printed:
+
+    Hold cells of run 16 (rebuilt) by the endpoint that they serve (5600 cells, 565.8 um2).
+    Path figures are means over the worst hold path through each cell: shift mode for
+    scan links and chain heads, func mode for the rest.
+
+    ====================================  =====  ========  ======  ========  ======  ========  =====  =================  =============  ===========  =============  ==============
+    Class                                 Cells  Area um2  by cts  by shift  by grt  by later  on QN  capture-launch ps  clock-to-Q ps  lib hold ps  hold cells ps  worst slack ps
+    ====================================  =====  ========  ======  ========  ======  ========  =====  =================  =============  ===========  =============  ==============
+    Scan link, SI pins only               2843   289.6     2666    153       24      0         2558   54.7               62.4           3.8          46.6           21.3
+    Scan link, SI and functional loads    1579   160.0     1499    42        38      0         1341   47.5               48.8           6.0          49.7           19.8
+    Chain head (scan_in to the first SI)  5      0.5       2       3         0       0         0      -                  -              -2.7         103.4          43.3
+    Register to register (D or logic)     651    62.6      349     178       124     0         326    50.5               51.3           14.3         69.4           26.8
+    SRAM input pins                       3      0.2       0       0         3       0         0      9.5                40.2           50.0         58.3           40.3
+    Input ports to registers              519    52.8      368     145       6       0         0      -                  -              -3.4         121.0          20.6
+    All                                   5600   565.8     4884    521       195     0         4225
+    ====================================  =====  ========  ======  ========  ======  ========  =====  =================  =============  ===========  =============  ==============
+
+    Hold cells of run 16 (rebuilt) by what each drives directly.
+
+    =========================  =====
+    Drives                     Cells
+    =========================  =====
+    SI pins only               2583
+    an SI pin and other loads  1320
+    another hold cell          787
+    other logic                634
+    D pins only                273
+    SRAM pins only             3
+    =========================  =====
+
+Capture-launch is the clock arrival at the capture flop less that at the
+launch flop, which the cells make up; clock-to-Q includes the load of the
+link. Of the 5,600 cells, 4,422 serve scan links, and 4,165 of those came
+from the repair after the tree, which held each link to the functional
+30 ps margin. 1,579 of them sit on a net that also feeds functional
+logic, 1,341 directly on a flop's QN. The strips of the first stitch link
+flops of different leaf nets (runs/README.rst, 3.31): such a
+link carries a mean arrival difference of about 50 ps. The 519 cells on
+port inputs mostly serve the register-port inputs (``reg_wdata`` and
+``reg_addr``, 218 cells), which the shift step held 60 ps above the port
+margin behind the clock mux.

@@ -169,6 +169,9 @@ rules. Items still open are listed in `signoff/pending`.
 | `make test-results` | BIST and scan runs on the final netlist (runs/test_results.rst) |
 | `make own-checks` | the project's own checks (scripts/checks.mk, runs/own_checks.rst) |
 | `make integration-figures` | the generated tables of doc/integration.rst |
+| `make hold-cells`, `make hold-margin` | hold cells of the final database by class, and the hold slack lost from the estimate to the extraction by class (runs/hold_cells.rst) |
+| `make committed-views` | copies the rebuilt LEF, Liberty, SDC and chain order views into handoff/ |
+| `make check-liberty-arc` | the models' `bist_done` arc against derated flat timing (misses: the views carry no derates) |
 | `make picture-route`, `make picture-place` | layout pictures |
 | `make check-floorplan` | floorplan and scan rules on the placed database |
 | `make cases` | regenerates the model's tests/cases/*.case |
