@@ -124,12 +124,14 @@ export POST_DETAIL_PLACE_TCL = $(PLCR_ROOT)/flow/scan_stitch.tcl
 # register tree after it (post_cts.tcl). BUFx12 in LVT drives the tree,
 # whose wires are estimated on M5 (set_rc.tcl), and the branches behind the
 # clock gates keep the level count of the ungated ones. Leaf clusters hold
-# up to 24 registers within 60 um: the builder's own choice (10 within
+# up to 16 registers within 60 um: the builder's own choice (10 within
 # 50 um for the ungated registers) gave about 430 leaf nets, each a leaf
 # buffer, and a scan link or a short path between two of them needs a
-# hold margin that one within a leaf does not (runs/hold_cells.rst).
+# hold margin that one within a leaf does not (runs/hold_cells.rst). In
+# run 18, leaves of 24 registers on BUFx12 carried 30 fF and read up to
+# 65.5 ps of clock slew at TT against 60.
 export PRE_CTS_TCL = $(PLCR_ROOT)/flow/cts_pre.tcl
-export CTS_ARGS    = -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 60 -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
+export CTS_ARGS    = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 60 -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 
 # Port budgets follow the built tree, so the SDC is read again after CTS
 # and timing is repaired there.

@@ -64,6 +64,43 @@ foreach bterm [$block getBTerms] {
 }
 
 # ------------------------------------------------------------------
+# Far loads of test_mode
+# ------------------------------------------------------------------
+# Behind its port buffer at the south edge, test_mode reaches the clock mux
+# at the north edge. Routed in run 18, that net carried 43 fF of wire and
+# four of its pins read 352 to 364 ps of slew at SS against 320, while the
+# estimate stayed within the repair margin. The loads more than 60 um from
+# the port buffer get a second buffer at their centre.
+set buffer [$block findInst test_mode_port_buffer]
+if {$buffer ne "NULL"} {
+  set net [[$buffer findITerm Y] getNet]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] - x y
+    if {abs($x - $buffer_x) + abs($y - $buffer_y) > 60000} { lappend far [list $iterm $x $y] }
+  }
+  if {[llength $far] > 1} {
+    set relay [odb::dbInst_create $block $port_buffer test_mode_far_buffer]
+    set output [odb::dbNet_create $block test_mode_far]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+      lassign $entry iterm x y
+      $iterm disconnect
+      $iterm connect $output
+      incr sum_x $x
+      incr sum_y $y
+    }
+    [$relay findITerm A] connect $net
+    [$relay findITerm Y] connect $output
+    place_in_core $relay [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    utl::info FLW 995 "cts_pre: [llength $far] loads of test_mode more than 60 um from its port buffer behind test_mode_far_buffer"
+  }
+}
+
+# ------------------------------------------------------------------
 # Scan-enable nets
 # ------------------------------------------------------------------
 # The placement repair gives scan_en a tree of buffers with up to 70 SE

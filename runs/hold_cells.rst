@@ -153,3 +153,71 @@ link carries a mean arrival difference of about 50 ps. The 519 cells on
 port inputs mostly serve the register-port inputs (``reg_wdata`` and
 ``reg_addr``, 218 cells), which the shift step held 60 ps above the port
 margin behind the clock mux.
+
+4. Hold cells of run 18
+=======================
+
+Run 18 built the flow with the chains on the tree and the margins of
+section 2 (runs/README.rst, 3.32). Its swap stage stopped on the slew of
+the ``test_mode`` net, so the cells are those of base's routed database,
+traced with the flow's extraction at FF (``make hold-cells
+FLOW_WORK=... VT_VARIANT=base``); the swap changes no hold cell.
+
+    Hold cells of run 18 by the endpoint that they serve (2155 cells, 217.1 um2).
+    Path figures are means over the worst hold path through each cell: shift mode for
+    scan links and chain heads, func mode for the rest.
+
+    ====================================  =====  ========  ======  ========  ======  ========  =====  =================  =============  ===========  =============  ==============
+    Class                                 Cells  Area um2  by cts  by shift  by grt  by later  on QN  capture-launch ps  clock-to-Q ps  lib hold ps  hold cells ps  worst slack ps
+    ====================================  =====  ========  ======  ========  ======  ========  =====  =================  =============  ===========  =============  ==============
+    Scan link, SI pins only               302    30.7      2       297       3       0         298    66.3               69.2           4.9          41.6           37.3
+    Scan link, SI and functional loads    17     1.7       0       17        0       0         15     71.7               60.7           4.5          58.2           50.6
+    Chain head (scan_in to the first SI)  1      0.1       0       1         0       0         0      -                  -              -2.8         108.2          59.0
+    Register to register (D or logic)     1395   140.2     1222    100       73      0         1175   49.0               53.4           10.7         43.7           19.3
+    SRAM input pins                       2      0.2       2       0         0       0         0      30.6               56.1           50.0         84.9           71.3
+    Input ports to registers              438    44.1      318     99        21      0         0      -                  -              -2.2         96.5           20.9
+    All                                   2155   217.1     1544    514       97      0         1488
+    ====================================  =====  ========  ======  ========  ======  ========  =====  =================  =============  ===========  =============  ==============
+
+    Hold cells of run 18 by what each drives directly.
+
+    =========================  =====
+    Drives                     Cells
+    =========================  =====
+    other logic                1441
+    SI pins only               299
+    D pins only                217
+    another hold cell          181
+    an SI pin and other loads  15
+    SRAM pins only             2
+    =========================  =====
+
+    Hold cells of run 18 whose output net feeds an SI pin and other loads: 15.
+
+    ========  ============  =====  ==============================================  ============================================  ========
+    Cell      Drives        Step   Worst hold path from                            to                                            slack ps
+    ========  ============  =====  ==============================================  ============================================  ========
+    hold6981  SI:1,logic:1  shift  u_reg_core.core_rdata[14]$_SDFF_PP0_/QN         u_reg_port.reg_rdata[14]$_SDFF_PP0_/D         68.80
+    hold6985  SI:1,logic:1  shift  u_reg_core.core_rdata[16]$_SDFF_PP0_/QN         u_reg_port.reg_rdata[16]$_SDFF_PP0_/D         76.80
+    hold7100  SI:1,logic:1  shift  u_reg_port.local_status_read$_DFFE_PP_/QN       u_reg_port.state[3]$_DFF_P_/SI                61.89
+    hold7101  SI:1,logic:1  shift  u_reg_core.core_rdata[2]$_SDFF_PP0_/QN          u_reg_core.core_rdata[25]$_SDFF_PP0_/SI       53.59
+    hold7103  SI:1,logic:2  shift  u_reg_port.fwd_req$_SDFFE_PP0P_/QN              u_reg_core.u_fwd_req_sync.stage1$_DFF_P_/D    53.41
+    hold7108  SI:1,logic:2  shift  u_reg_port.request_history[0]$_DFF_P_/QN        u_reg_port.stale_request$_DFFE_PP_/SI         58.31
+    hold7111  SI:1,logic:1  shift  u_reg_port.flush_pending$_SDFF_PP1_/QN          u_reg_port.state[2]$_DFF_P_/SI                65.71
+    hold7114  SI:1,logic:2  shift  u_reg_port.state[1]$_DFF_P_/QN                  u_reg_port.request_history[0]$_DFF_P_/SI      64.98
+    hold7115  SI:1,logic:1  shift  u_reg_port.flush_req$_SDFFE_PP0P_/QN            u_reg_core.u_flush_req_sync.stage1$_DFF_P_/D  50.96
+    hold7118  SI:1,logic:1  shift  u_reg_port.u_core_reset_sync.stage1$_DFF_P_/QN  u_reg_port.u_core_reset_sync.q$_DFF_P_/SI     50.60
+    hold7122  SI:1,logic:1  shift  u_reset.u_reg_sync.stage1$_DFF_P_/QN            u_reset.u_reg_sync.stage2$_DFF_P_/SI          59.07
+    hold7127  SI:1,logic:1  shift  u_reg_port.u_done_sync.stage1$_DFF_P_/QN        u_reg_port.u_done_sync.q$_DFF_P_/SI           51.96
+    hold7128  SI:1,logic:1  shift  u_reg_port.u_flush_ack_sync.stage1$_DFF_P_/QN   u_reg_port.u_flush_ack_sync.q$_DFF_P_/SI      51.73
+    hold7190  SI:1,logic:1  shift  u_reg_port.local_status$_DFFE_PP_/QN            u_reg_port.aborted$_SDFFE_PP0P_/SI            60.20
+    hold7230  SI:1,logic:1  shift  u_reg_port.state[3]$_DFF_P_/QN                  u_reset.u_reg_sync.stage1$_DFF_P_/SI          76.66
+    ========  ============  =====  ==============================================  ============================================  ========
+
+The 15 cells whose output net feeds an SI pin and other loads all come
+from the shift step, and all sit on links or paths of the register-port
+domain and its synchronizers, whose flops are behind the clock mux in
+shift. There the step holds every capture to 40 ps, so a flop output
+whose SI link and functional loads both fell short took one cell for both.
+Each keeps more than 50 ps of hold slack at FF in its mode, so none of them
+lengthens a path that binds.

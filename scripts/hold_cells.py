@@ -163,6 +163,18 @@ def main():
     print(f"\nHold cells of {args.run} by what each drives directly.\n")
     print(table(["Drives", "Cells"], [[label, count] for label, count in sorted(direct.items(), key=lambda item: -item[1])]))
 
+    shared = []
+    for name, row in sorted(func.items()):
+        loads = kinds(row["drives"])
+        if loads.get("SI") and len(loads) > 1:
+            step = next((step for step, names in steps if name in names), "later")
+            path = shift[name] if shift[name]["end"] else row
+            shared.append([name, row["drives"], step, path["start"], path["end"], path["slack"]])
+    print(f"\nHold cells of {args.run} whose output net feeds an SI pin and other loads: {len(shared)}.")
+    if shared:
+        print()
+        print(table(["Cell", "Drives", "Step", "Worst hold path from", "to", "slack ps"], shared))
+
 
 if __name__ == "__main__":
     main()
