@@ -221,3 +221,50 @@ shift. There the step holds every capture to 40 ps, so a flop output
 whose SI link and functional loads both fell short took one cell for both.
 Each keeps more than 50 ps of hold slack at FF in its mode, so none of them
 lengthens a path that binds.
+
+5. Power by part
+================
+
+``scripts/power_parts.py`` splits sign-off's ``power/instances.tsv`` (the
+functional workload at TT) by part. Standard-cell power is the total less
+the SRAM views; sign-off's ``power_mw`` adds the specification's SRAM
+powers on top (``macro_power_mw``, 99.24 mW in both runs). Run 16 comes
+from ``signoff run --only power`` on its rebuilt final database, run 18
+from the sign-off run on base's routed database (3.32 of runs/README.rst).
+
+    Sign-off power of run 16 (rebuilt) by part.
+
+    ====================  =========  ===========  ============  ==========  ========
+    Part                  Instances  Internal mW  Switching mW  Leakage mW  Total mW
+    ====================  =========  ===========  ============  ==========  ========
+    SRAM views            20         59.440       0.023         2.578       62.040
+    Clock tree            1,075      2.575        1.727         0.008       4.309
+    Flops                 4,285      2.587        0.309         0.012       2.908
+    Hold cells            5,600      0.130        0.228         0.002       0.360
+    Other standard cells  85,051     0.838        1.193         0.037       2.069
+    Standard cells        96,011     6.130        3.457         0.059       9.646
+    All                   96,031     65.569       3.480         2.637       71.687
+    ====================  =========  ===========  ============  ==========  ========
+
+    Sign-off power of run 18 by part.
+
+    ====================  =========  ===========  ============  ==========  ========
+    Part                  Instances  Internal mW  Switching mW  Leakage mW  Total mW
+    ====================  =========  ===========  ============  ==========  ========
+    SRAM views            20         59.440       0.023         2.578       62.041
+    Clock tree            911        2.192        1.621         0.007       3.820
+    Flops                 4,285      2.592        0.375         0.012       2.979
+    Hold cells            2,155      0.083        0.130         0.001       0.213
+    Other standard cells  85,984     0.839        1.219         0.037       2.096
+    Standard cells        93,335     5.706        3.345         0.057       9.108
+    All                   93,355     65.146       3.368         2.635       71.149
+    ====================  =========  ===========  ============  ==========  ========
+
+Standard-cell power falls from 9.646 to 9.108 mW (power_mw 108.89 to
+108.35 mW). The clock tree takes 3.820 mW against 4.309 (911 instances of
+buffers, dummy loads and clock gates against 1,075), from the leaf
+clusters of 24 registers; the hold cells 0.213 mW against 0.360. Leakage
+of the standard cells is 0.057 mW of it, so a threshold swap for leakage
+would gain little. The clusters of 24 broke the clock slew limit on two
+leaves (3.32), and the next build uses clusters of 16, whose clock power
+is not yet measured.

@@ -15,20 +15,23 @@ integration.
 
 ## Status
 
-Signed off. Run 16 is `make signoff SIGNOFF_ARGS=--record` on 8 threads in
-a clean clone of commit `2952ee1`, built from RTL to GDS and signed off in
-one make (runs/README.rst, 3.30). The sign-off command's verdict:
+Release 1.1 (commit `f5dd871`) is the last signed-off state. Run 16 is
+`make signoff SIGNOFF_ARGS=--record` on 8 threads in a clean clone of
+commit `2952ee1`, built from RTL to GDS and signed off in one make
+(runs/README.rst, 3.30). The sign-off command's verdict:
 
     SIGNOFF PASS plcr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-`signoff/pending` is empty. The not-applicable groups have nothing to judge
-here: no frozen database is named, ASAP7 has no antenna rules, no view is
-named for rebuild comparison, the block holds no hardened block, no fault
-is planted, and `record` was written by that run rather than compared.
-The own checks ran at the end of the same make on the final database; the
-figures below come from that run's reports. Timing figures on paths that
-touch the SRAMs, power and IR rest on the abstract SRAM views and the
-specification's SRAM powers and are estimates.
+The flow on `main` has changed since, to recover the hold cells and clock
+power that the closure spent, and is not yet signed off (next section).
+The tables below are run 16's. The not-applicable groups have nothing to
+judge there: no frozen database is named, ASAP7 has no antenna rules, no
+view was named for rebuild comparison, the block holds no hardened block,
+no fault is planted, and `record` was written by that run rather than
+compared. The own checks ran at the end of the same make on the final
+database. Timing figures on paths that touch the SRAMs, power and IR rest
+on the abstract SRAM views and the specification's SRAM powers and are
+estimates.
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
@@ -55,6 +58,38 @@ Own checks (run 16, at the end of its `make signoff`; runs/own_checks.rst):
 | Scan: 16 chains within one flop | 16 chains of 267 to 268 flops, shift simulated through every chain | own check `scan_shift`, run 16 |
 | Static IR ≤ 2% per rail, every macro in BIST | VDD 1.79%, VSS 1.87% with every SRAM in BIST (estimate: SRAM powers of the requirements) | own check `ir_bist`, run 16 |
 | No unknown control output after reset | 9 control outputs known in all 415 samples, RTL and both netlists, `func` and `bist` | own check `reset_x`, run 16 |
+
+## Hold cells and clock power (release 1.2, open)
+
+The flow now orders the scan chains on the built clock tree
+(`flow/scan_restitch.tcl`), leaves the scan links within one domain to the
+shift step, and repairs hold to a margin by class of capture, each set
+from the loss of hold slack from the estimate to the extraction measured
+on run 16 over every flop and SRAM input (runs/hold_cells.rst). Run 18
+built it from a clean clone of commit `f5ea42f`; its threshold-swap stage
+stopped on the `test_mode` net, and sign-off on its routed database read
+`SIGNOFF FAIL` on clock slew at TT and on that net's slew
+(runs/README.rst, 3.32):
+
+| Item | Run 16 | Run 18 | Aim of release 1.2 |
+|---|---|---|---|
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: clock slew 65.5 ps at TT (limit 60), `test_mode` slew 0.364 ns at SS (limit 0.32) | `SIGNOFF PASS`, then `--release` |
+| Hold cells (all three repairs) | 5,600 | 2,155 | at most 2,800 |
+| Hold cells on a net with an SI pin and other loads | 1,321 | 15, each listed in runs/hold_cells.rst, 4 | none, or listed |
+| Standard-cell power, functional workload at TT | 9.646 mW | 9.108 mW | less |
+| Standard-cell area | 4,660.1 µm² | 4,288.4 µm² | less |
+| Worst setup slack, every mode and corner | +23.4 ps | +33.4 ps | at least +23.4 ps |
+| Worst hold slack, every mode and corner | +16.1 ps | +12.5 ps | not negative |
+| Clock-tree power | 4.31 mW, 1,075 instances | 3.82 mW, 911 instances | reported |
+
+Commit `24740d8` takes up both misses, with leaf clusters of up to 16
+registers (run 18's leaves of 24 carried 30 fF) and a second buffer for
+the `test_mode` loads more than 60 µm from its port buffer. At global
+route it gave 2,220 hold cells with setup +14.2 ps (experiment E7); it
+has not been routed. The hand-off views are to be committed, with a
+`[[rebuilt]]` entry each, from the clean run that signs this flow off;
+`make signoff` already builds them ahead of the full sign-off run for
+that comparison.
 
 ## Releases
 
@@ -89,8 +124,10 @@ Open items that sign-off does not judge:
 ## Hand-off views
 
 `make handoff` writes the views below from the final database into
-`build/handoff/`, and `make signoff` runs it after the sign-off run. None of
-them is committed; `build/handoff/notes.txt` says where each came from.
+`build/handoff/`. `make signoff` builds them from a sign-off run of the
+`parasitics` check alone before the full sign-off run, and writes
+`build/handoff/notes.txt`, which says where each came from, after it.
+None of them is committed yet.
 
 | View | File | Content |
 |---|---|---|
