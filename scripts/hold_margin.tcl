@@ -32,25 +32,7 @@ if {$mode ni {func shift}} { error "hold_margin: PLCR_MODE must be func or shift
 foreach file [own_liberty $corner] { read_liberty $file }
 read_db $odb
 if {![own_tree_built]} { error "hold_margin: no clock tree in $odb" }
-set ::clock_tree_built 1
-source constraints/plcr_$mode.sdc
-if {$mode eq "shift"} {
-  set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
-}
-if {[info exists ::env(PLCR_SPEF)] && $::env(PLCR_SPEF) ne ""} {
-  if {![file exists $::env(PLCR_SPEF)]} { error "hold_margin: no SPEF $::env(PLCR_SPEF)" }
-  set divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(PLCR_SPEF)] 1]
-  sta::set_path_divider $divider
-  read_spef $::env(PLCR_SPEF)
-  set parasitics [file tail $::env(PLCR_SPEF)]
-} else {
-  # the flow's own estimate (clock wires on M5)
-  if {![info exists ::env(PLATFORM_DIR)]} { set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7 }
-  source flow/set_rc.tcl
-  # the estimate in set_rc.tcl does not stick before the first timing update
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
-}
+set parasitics [own_mode_timing $mode]
 set block [ord::get_db_block]
 
 # the clock gate above a clock net, or the root

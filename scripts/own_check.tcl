@@ -127,3 +127,29 @@ proc own_parasitics {odb} {
   }
   return $spef
 }
+
+# ------------------------------------------------------------------
+# One sign-off mode on a database with a tree
+# ------------------------------------------------------------------
+# Reads constraints/plcr_MODE.sdc, and PLCR_SPEF if set, else the flow's
+# placement estimate. In shift the ICG SE pins are held at 0, as sign-off
+# and the flow's shift step time them: OpenSTA passes no clock edge through
+# an ICG whose SE is held at 1. Returns what the wires came from.
+proc own_mode_timing {mode} {
+  set ::clock_tree_built 1
+  uplevel #0 [list source constraints/plcr_$mode.sdc]
+  if {$mode eq "shift"} {
+    set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
+  }
+  if {[info exists ::env(PLCR_SPEF)] && $::env(PLCR_SPEF) ne ""} {
+    if {![file exists $::env(PLCR_SPEF)]} { error "$::own_check_key: no SPEF $::env(PLCR_SPEF)" }
+    sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(PLCR_SPEF)] 1]
+    read_spef $::env(PLCR_SPEF)
+    return [file tail $::env(PLCR_SPEF)]
+  }
+  if {![info exists ::env(PLATFORM_DIR)]} { set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7 }
+  uplevel #0 {source flow/set_rc.tcl}
+  # the estimate in set_rc.tcl does not stick before the first timing update
+  estimate_parasitics -placement
+  return "placement estimate"
+}
