@@ -92,7 +92,8 @@ if {$failures} { exit 1 }
 # Write
 # ------------------------------------------------------------------
 set handle [open $::env(PLCR_CHAINS) w]
-puts $handle "# plcr scan chains, shifted on the rising edge of clk with scan_en and test_mode at 1"
+puts $handle "# plcr scan chains, written by scripts/write_scan_chains.tcl from $::env(PLCR_ODB)"
+puts $handle "# shifted on the rising edge of clk with scan_en and test_mode at 1"
 puts $handle "# columns: chain, position from scan_in, parity, flop instance"
 puts $handle "# parity 1: the flop holds the complement of the bit that entered at scan_in"
 puts $handle "# scan_out parity 1: a bit leaves at scan_out as the complement of the bit that entered"
