@@ -129,9 +129,12 @@ export POST_DETAIL_PLACE_TCL = $(PLCR_ROOT)/flow/scan_stitch.tcl
 # buffer, and a scan link or a short path between two of them needs a
 # hold margin that one within a leaf does not (runs/hold_cells.rst). In
 # run 18, leaves of 24 registers on BUFx12 carried 30 fF and read up to
-# 65.5 ps of clock slew at TT against 60.
+# 65.5 ps of clock slew at TT against 60. In run 19 (16 within 60 um) the
+# leaves that span up to 57 um read at most 39.3 ps, and two sparse ones
+# that the builder let span 70 and 72 um read 58.7 and 63.4 ps, so the
+# diameter bound is 40 um (runs/README.rst, 3.33).
 export PRE_CTS_TCL = $(PLCR_ROOT)/flow/cts_pre.tcl
-export CTS_ARGS    = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 60 -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
+export CTS_ARGS    = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 
 # Port budgets follow the built tree, so the SDC is read again after CTS
 # and timing is repaired there.

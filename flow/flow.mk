@@ -113,9 +113,15 @@ $(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl flow/eco_sh
 # of its slew limit the SLVT cell of the same footprint, one session a
 # mode, on base's routed database and extraction; no wire moves. ORFS then
 # writes the final database, netlist, extraction and GDS of the variant.
+# The same swaps then give paths under ECO_VT_SETUP ps of setup slack
+# faster cells, leaving cells with less than ECO_VT_HOLD_GUARD ps of hold
+# slack at the fast corner. The setup aim of the release is +23.4 ps.
 ECO_VT_MARGIN ?= 3
+ECO_VT_SETUP ?= 30
+ECO_VT_HOLD_GUARD ?= 20
 VT_RESULTS = $(FINAL_RESULTS)
-VT_ARGS = ECO_VT_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) ECO_VT_MARGIN=$(ECO_VT_MARGIN)
+VT_ARGS = ECO_VT_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) ECO_VT_MARGIN=$(ECO_VT_MARGIN) \
+          ECO_VT_SETUP=$(ECO_VT_SETUP) ECO_VT_HOLD_GUARD=$(ECO_VT_HOLD_GUARD)
 
 .PHONY: vt-swap
 vt-swap: $(VT_RESULTS)/6_final.odb

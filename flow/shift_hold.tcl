@@ -102,9 +102,42 @@ utl::info FLW 950 [format "shift_hold: margins %d, %d, %d and %d ps for %d flops
   [llength $same_leaf] [llength $other_leaf] [llength $other_link] [llength $mux_clock_pins]]
 
 # ------------------------------------------------------------------
+# Chain heads: the scan_in port wire
+# ------------------------------------------------------------------
+# The net from a scan_in pin at the south edge to its port buffer beside
+# the chain's head is driven by the input's driving cell alone, and its
+# estimated delay came out at twice the extraction (run 19: scan_in[0],
+# 123.5 ps estimated, 61.4 ps extracted, and the head behind the mux at
+# -28.8 ps of hold at SS in sign-off; runs/README.rst, 3.33). A head's
+# check gets that estimated delay on top of its class, so that its repair
+# does not rest on the port wire. Setup in shift has 10 ns.
+estimate_parasitics -placement
+set heads {}
+foreach port [get_ports scan_in*] {
+  set paths [find_timing_paths -path_delay min -from $port -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} continue
+  set points [get_property [lindex $paths 0] points]
+  set endpoint [get_property [lindex $paths 0] endpoint]
+  if {[llength $points] < 2} continue
+  set wire [expr {[get_property [lindex $points 1] arrival] - [get_property [lindex $points 0] arrival]}]
+  lappend heads [list [get_full_name $port] $endpoint $wire]
+}
+set head_wires {}
+foreach head $heads {
+  lassign $head port endpoint wire
+  if {[get_property $endpoint lib_pin_name] ne "SI"} {
+    utl::error FLW 1000 "shift_hold: $port reaches [get_full_name $endpoint] first, not an SI pin"
+  }
+  set clock_pin [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "name == CLK"]
+  set class [expr {[dict exists $mux_set [get_full_name $clock_pin]] ? $port_margin + $mux_margin : $port_margin}]
+  set_clock_uncertainty -hold [expr {8 + $class - $scan_margin + $wire}] $clock_pin
+  lappend head_wires [format "%s %.1f" $port $wire]
+}
+utl::info FLW 1001 "shift_hold: [llength $heads] chain heads with their port wire's estimated delay on top (ps): [join $head_wires {, }]"
+
+# ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
-estimate_parasitics -placement
 report_worst_slack -min
 report_tns -min
 
