@@ -268,3 +268,70 @@ of the standard cells is 0.057 mW of it, so a threshold swap for leakage
 would gain little. The clusters of 24 broke the clock slew limit on two
 leaves (3.32), and the next build uses clusters of 16, whose clock power
 is not yet measured.
+
+6. Hold cells of run 19
+=======================
+
+Run 19 built the flow of commit ``cc46665`` (leaf clusters of up to 16
+registers, runs/README.rst 3.33) from a clean clone; the cells are those
+of its final database, traced with sign-off's extraction at FF (``make
+hold-cells HOLD_RUN="run 19"`` in that clone).
+
+    Hold cells of run 19 by the endpoint that they serve (2220 cells, 223.3 um2).
+    Path figures are means over the worst hold path through each cell: shift mode for
+    scan links and chain heads, func mode for the rest.
+
+    ====================================  =====  ========  ======  ========  ======  ========  =====  =================  =============  ===========  =============  ==============
+    Class                                 Cells  Area um2  by cts  by shift  by grt  by later  on QN  capture-launch ps  clock-to-Q ps  lib hold ps  hold cells ps  worst slack ps
+    ====================================  =====  ========  ======  ========  ======  ========  =====  =================  =============  ===========  =============  ==============
+    Scan link, SI pins only               314    32.1      2       312       0       0         312    62.8               67.1           4.9          41.0           37.7
+    Scan link, SI and functional loads    17     1.7       0       17        0       0         15     74.1               59.8           4.4          60.2           38.3
+    Chain head (scan_in to the first SI)  2      0.2       1       0         1       0         0      -                  -              1.1          49.1           26.3
+    Register to register (D or logic)     1464   146.3     1264    99        101     0         1275   44.2               51.6           12.5         40.7           16.2
+    SRAM input pins                       2      0.2       2       0         0       0         0      26.9               57.5           50.0         84.9           77.5
+    Input ports to registers              421    42.8      319     96        6       0         0      -                  -              -2.4         94.4           25.7
+    All                                   2220   223.3     1588    524       108     0         1602
+    ====================================  =====  ========  ======  ========  ======  ========  =====  =================  =============  ===========  =============  ==============
+
+    Hold cells of run 19 by what each drives directly.
+
+    =========================  =====
+    Drives                     Cells
+    =========================  =====
+    other logic                1556
+    SI pins only               314
+    D pins only                167
+    another hold cell          166
+    an SI pin and other loads  15
+    SRAM pins only             2
+    =========================  =====
+
+    Hold cells of run 19 whose output net feeds an SI pin and other loads: 15.
+
+    ========  ============  =====  ==============================================  ============================================  ========
+    Cell      Drives        Step   Worst hold path from                            to                                            slack ps
+    ========  ============  =====  ==============================================  ============================================  ========
+    hold7020  SI:1,logic:1  shift  u_reg_core.core_rdata[14]$_SDFF_PP0_/QN         u_reg_port.reg_rdata[14]$_SDFF_PP0_/D         65.42
+    hold7024  SI:1,logic:1  shift  u_reg_core.core_rdata[16]$_SDFF_PP0_/QN         u_reg_port.reg_rdata[16]$_SDFF_PP0_/D         75.95
+    hold7041  SI:1,logic:1  shift  u_reg_core.core_rdata[6]$_SDFF_PP0_/QN          u_reg_port.reg_rdata[6]$_SDFF_PP0_/D          38.27
+    hold7144  SI:1,logic:1  shift  u_reg_core.core_rdata[2]$_SDFF_PP0_/QN          u_reg_core.core_rdata[25]$_SDFF_PP0_/SI       54.51
+    hold7153  SI:1,logic:1  shift  u_reg_port.fwd_req$_SDFFE_PP0P_/QN              u_reg_port.state[4]$_DFF_P_/SI                55.66
+    hold7156  SI:1,logic:1  shift  u_reg_port.u_core_reset_sync.stage1$_DFF_P_/QN  u_reg_port.u_core_reset_sync.q$_DFF_P_/SI     50.51
+    hold7160  SI:1,logic:1  shift  u_reset.u_reg_sync.stage1$_DFF_P_/QN            u_reset.u_reg_sync.stage2$_DFF_P_/SI          57.96
+    hold7165  SI:1,logic:1  shift  u_reg_port.u_done_sync.stage1$_DFF_P_/QN        u_reg_port.u_done_sync.q$_DFF_P_/SI           52.02
+    hold7166  SI:1,logic:1  shift  u_reg_port.u_flush_ack_sync.stage1$_DFF_P_/QN   u_reg_port.u_flush_ack_sync.q$_DFF_P_/SI      52.01
+    hold7170  SI:1,logic:1  shift  u_reg_port.flush_req$_SDFFE_PP0P_/QN            u_reg_core.u_flush_req_sync.stage1$_DFF_P_/D  49.84
+    hold7184  SI:1,logic:2  shift  u_reg_port.request_history[0]$_DFF_P_/QN        u_reg_port.stale_request$_DFFE_PP_/SI         57.27
+    hold7214  SI:1,logic:1  shift  u_reg_port.flush_pending$_SDFF_PP1_/QN          u_reg_port.state[2]$_DFF_P_/SI                65.24
+    hold7231  SI:1,logic:1  shift  u_reg_port.local_status$_DFFE_PP_/QN            u_reg_port.aborted$_SDFFE_PP0P_/SI            60.17
+    hold7241  SI:1,logic:2  shift  u_reg_port.state[1]$_DFF_P_/QN                  u_reg_port.request_history[0]$_DFF_P_/SI      64.16
+    hold7273  SI:1,logic:1  shift  u_reg_port.state[3]$_DFF_P_/QN                  u_reset.u_reg_sync.stage1$_DFF_P_/SI          73.31
+    ========  ============  =====  ==============================================  ============================================  ========
+
+The class counts follow run 18's: 2,220 cells in all against 2,155, the
+register-to-register class a little larger (1,464 against 1,395) with the
+smaller leaves, and the same 15 cells of the shift step on nets that feed
+an SI pin and other loads, all on the register-port domain and its
+synchronizers behind the clock mux. The chain-head class holds 2 cells,
+neither on ``scan_in[0]``, whose head missed hold in shift at sign-off
+(3.33 of runs/README.rst).
