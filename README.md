@@ -66,30 +66,33 @@ The flow now orders the scan chains on the built clock tree
 shift step, and repairs hold to a margin by class of capture, each set
 from the loss of hold slack from the estimate to the extraction measured
 on run 16 over every flop and SRAM input (runs/hold_cells.rst). Run 18
-built it from a clean clone of commit `f5ea42f`; its threshold-swap stage
-stopped on the `test_mode` net, and sign-off on its routed database read
-`SIGNOFF FAIL` on clock slew at TT and on that net's slew
-(runs/README.rst, 3.32):
+(commit `f5ea42f`) and run 19 (commit `cc46665`) built it, each in a clean
+clone with `make signoff SIGNOFF_ARGS=--record`; both read `SIGNOFF FAIL`
+(runs/README.rst, 3.32 and 3.33):
 
-| Item | Run 16 | Run 18 | Aim of release 1.2 |
-|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: clock slew 65.5 ps at TT (limit 60), `test_mode` slew 0.364 ns at SS (limit 0.32) | `SIGNOFF PASS`, then `--release` |
-| Hold cells (all three repairs) | 5,600 | 2,155 | at most 2,800 |
-| Hold cells on a net with an SI pin and other loads | 1,321 | 15, each listed in runs/hold_cells.rst, 4 | none, or listed |
-| Standard-cell power, functional workload at TT | 9.646 mW | 9.108 mW | less |
-| Standard-cell area | 4,660.1 µm² | 4,288.4 µm² | less |
-| Worst setup slack, every mode and corner | +23.4 ps | +33.4 ps | at least +23.4 ps |
-| Worst hold slack, every mode and corner | +16.1 ps | +12.5 ps | not negative |
-| Clock-tree power | 4.31 mW, 1,075 instances | 3.82 mW, 911 instances | reported |
+| Item | Run 16 | Run 18 | Run 19 | Aim of release 1.2 |
+|---|---|---|---|---|
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: clock slew 65.5 ps at TT, `test_mode` slew 0.364 ns at SS | `SIGNOFF FAIL`: clock slew 63.4 ps at TT (limit 60), hold −28.8 ps at SS in `shift` at the head of chain 0 | `SIGNOFF PASS`, then `--release` |
+| Hold cells (all three repairs) | 5,600 | 2,155 | 2,220 | at most 2,800 |
+| Hold cells on a net with an SI pin and other loads | 1,321 | 15 | 15, each listed in runs/hold_cells.rst, 6 | none, or listed |
+| Standard-cell power, functional workload at TT | 9.646 mW | 9.108 mW | 9.259 mW | less |
+| Standard-cell area | 4,660.1 µm² | 4,288.4 µm² | 4,300.8 µm² | less |
+| Worst setup slack, every mode and corner | +23.4 ps | +33.4 ps | +14.4 ps | at least +23.4 ps |
+| Worst hold slack, every mode and corner | +16.1 ps | +12.5 ps | −28.8 ps | not negative |
+| Port-register skew at SS | 14.5 ps | 41.5 ps | 27.3 ps | at most 50 ps |
+| Clock-tree power | 4.31 mW, 1,075 instances | 3.82 mW, 911 instances | 4.00 mW, 937 instances | reported |
 
-Commit `24740d8` takes up both misses, with leaf clusters of up to 16
-registers (run 18's leaves of 24 carried 30 fF) and a second buffer for
-the `test_mode` loads more than 60 µm from its port buffer. At global
-route it gave 2,220 hold cells with setup +14.2 ps (experiment E7); it
-has not been routed. The hand-off views are to be committed, with a
-`[[rebuilt]]` entry each, from the clean run that signs this flow off;
-`make signoff` already builds them ahead of the full sign-off run for
-that comparison.
+Commit `31738ac` takes up run 19's three misses: each chain head's hold
+margin carries its `scan_in` port wire's estimated delay (the wire to the
+head of chain 0 was estimated at 123.5 ps and extracted at 61.4 ps), leaf
+clusters stay within 40 µm (the two failing leaves spanned 70 and 72 µm),
+and `flow/eco_vt.tcl` gives the cells of paths under 30 ps of setup slack
+their SLVT twins on the routed database (one swap takes run 19's database
+from +14.4 to +33.8 ps). That flow has not yet been signed off. The
+hand-off views are to be committed, with a `[[rebuilt]]` entry each, from
+the clean run that signs it off; `make signoff` already builds them ahead
+of the full sign-off run for that comparison, and the LEF and the chain
+order now name their generator in their first line.
 
 ## Releases
 
