@@ -84,3 +84,25 @@ reason = "request words held while fwd_req is high, taken by the core after its 
 scheme = "qualified"
 from   = ["u_reg_core.core_rdata", "u_reg_core.core_aborted", "u_reg_core.core_rejected"]
 reason = "read data and status held while core_done is high, taken by the register port after its synchronized done"
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+# The small views are committed in handoff/ (make committed-views); make
+# signoff rebuilds them in build/handoff/ from the final database and the
+# parasitics of sign-off's own extraction before the full run.
+[[rebuilt]]
+committed = "handoff/plcr.lef"
+built     = "build/handoff/plcr.lef"
+
+[[rebuilt]]
+committed = "handoff/plcr_*.lib"
+built     = "build/handoff/plcr_*.lib"
+
+[[rebuilt]]
+committed = "handoff/plcr_*.sdc"
+built     = "build/handoff/plcr_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/plcr_scan_chains.txt"
+built     = "build/handoff/plcr_scan_chains.txt"
