@@ -63,36 +63,43 @@ Own checks (run 16, at the end of its `make signoff`; runs/own_checks.rst):
 
 The flow now orders the scan chains on the built clock tree
 (`flow/scan_restitch.tcl`), leaves the scan links within one domain to the
-shift step, and repairs hold to a margin by class of capture, each set
-from the loss of hold slack from the estimate to the extraction measured
-on run 16 over every flop and SRAM input (runs/hold_cells.rst). Run 18
-(commit `f5ea42f`) and run 19 (commit `cc46665`) built it, each in a clean
-clone with `make signoff SIGNOFF_ARGS=--record`; both read `SIGNOFF FAIL`
-(runs/README.rst, 3.32 and 3.33):
+shift step, repairs hold to a margin by class of capture, each set from the
+loss of hold slack from the estimate to the extraction measured on run 16
+(runs/hold_cells.rst), gives each chain head its `scan_in` port wire's
+estimated delay on top, keeps leaf clusters within 40 µm, and gives the
+cells of paths under 30 ps of setup slack their SLVT twins on the routed
+database (`flow/eco_vt.tcl`). Run 20, `make signoff
+SIGNOFF_ARGS=--record` on 8 threads in a clean clone of commit `31738ac`,
+signed that flow off (runs/README.rst, 3.34):
 
-| Item | Run 16 | Run 18 | Run 19 | Aim of release 1.2 |
+    SIGNOFF PASS plcr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its BIST and scan runs and own checks ran at the end of the same make.
+Runs 18 (commit `f5ea42f`) and 19 (commit `cc46665`) built the earlier
+forms of the flow and read `SIGNOFF FAIL` (3.32, 3.33):
+
+| Item | Run 16 | Run 19 | Run 20 | Aim of release 1.2 |
 |---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: clock slew 65.5 ps at TT, `test_mode` slew 0.364 ns at SS | `SIGNOFF FAIL`: clock slew 63.4 ps at TT (limit 60), hold −28.8 ps at SS in `shift` at the head of chain 0 | `SIGNOFF PASS`, then `--release` |
-| Hold cells (all three repairs) | 5,600 | 2,155 | 2,220 | at most 2,800 |
-| Hold cells on a net with an SI pin and other loads | 1,321 | 15 | 15, each listed in runs/hold_cells.rst, 6 | none, or listed |
-| Standard-cell power, functional workload at TT | 9.646 mW | 9.108 mW | 9.259 mW | less |
-| Standard-cell area | 4,660.1 µm² | 4,288.4 µm² | 4,300.8 µm² | less |
-| Worst setup slack, every mode and corner | +23.4 ps | +33.4 ps | +14.4 ps | at least +23.4 ps |
-| Worst hold slack, every mode and corner | +16.1 ps | +12.5 ps | −28.8 ps | not negative |
-| Port-register skew at SS | 14.5 ps | 41.5 ps | 27.3 ps | at most 50 ps |
-| Clock-tree power | 4.31 mW, 1,075 instances | 3.82 mW, 911 instances | 4.00 mW, 937 instances | reported |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: clock slew 63.4 ps at TT, hold −28.8 ps in `shift` at one chain head | `SIGNOFF PASS` | `SIGNOFF PASS`, then `--release` |
+| Hold cells (all three repairs) | 5,600 | 2,220 | 2,150 | at most 2,800 |
+| Hold cells on a net with an SI pin and other loads | 1,321 | 15, each listed in runs/hold_cells.rst, 6 | see runs/hold_cells.rst, 7 | none, or listed |
+| Standard-cell power, functional workload at TT | 9.646 mW | 9.259 mW | 9.272 mW | less |
+| Standard-cell area | 4,660.1 µm² | 4,300.8 µm² | 4,294.4 µm² | less |
+| Worst setup slack, every mode and corner | +23.4 ps | +14.4 ps | +30.7 ps | at least +23.4 ps |
+| Worst hold slack, every mode and corner | +16.1 ps | −28.8 ps | +14.2 ps (FF) | not negative |
+| Port-register skew, SS/TT/FF (at most 50 ps) | 14.5/10.4/12.8 ps | 27.3/23.9/21.5 ps | 22.6/19.4/17.5 ps | met |
+| Clock slew at TT (at most 60 ps) | 31.9 ps | 63.4 ps | 33.2 ps | met |
+| Worst signal slew at SS (at most 0.32 ns) | 0.309 ns | 0.306 ns | 0.297 ns | met |
+| Static IR in the workload | 1.27% | 1.27% | 1.27% | met |
+| Clock-tree power | 4.31 mW, 1,075 instances | 4.00 mW, 937 instances | 4.00 mW, 947 instances | reported |
 
-Commit `31738ac` takes up run 19's three misses: each chain head's hold
-margin carries its `scan_in` port wire's estimated delay (the wire to the
-head of chain 0 was estimated at 123.5 ps and extracted at 61.4 ps), leaf
-clusters stay within 40 µm (the two failing leaves spanned 70 and 72 µm),
-and `flow/eco_vt.tcl` gives the cells of paths under 30 ps of setup slack
-their SLVT twins on the routed database (one swap takes run 19's database
-from +14.4 to +33.8 ps). That flow has not yet been signed off. The
-hand-off views are to be committed, with a `[[rebuilt]]` entry each, from
-the clean run that signs it off; `make signoff` already builds them ahead
-of the full sign-off run for that comparison, and the LEF and the chain
-order now name their generator in their first line.
+The views that run 20 built (LEF, SS and FF Liberty, three SDC, chain
+order) are committed in `handoff/` with a `[[rebuilt]]` entry each
+(commit `fb28477`); `signoff run --only rebuilt,lock` in a clone of that
+commit on run 20's build passed. Release 1.2 is not yet made: it needs a
+clean `make signoff` of the commit that holds the views, which compares
+them, and `signoff run signoff/plcr.toml --release` after it. Until then
+the tables above this section and release 1.1 stand.
 
 ## Releases
 
@@ -130,7 +137,9 @@ Open items that sign-off does not judge:
 `build/handoff/`. `make signoff` builds them from a sign-off run of the
 `parasitics` check alone before the full sign-off run, and writes
 `build/handoff/notes.txt`, which says where each came from, after it.
-None of them is committed yet.
+The LEF, Liberty, SDC and chain order views of run 20 are committed in
+`handoff/` (handoff/README.rst), and sign-off compares them with the
+rebuilt ones.
 
 | View | File | Content |
 |---|---|---|
@@ -195,6 +204,7 @@ rules. Items still open are listed in `signoff/pending`.
 | doc/ | specification, interface, integration datasheet, design review, models |
 | runs/ | run table and run records, own checks, function and test results |
 | tests/cases/ | directed cases and bad inputs of the own checks |
+| handoff/ | committed hand-off views (LEF, Liberty, SDC, chain order), generated |
 
 ## Other targets
 
