@@ -335,3 +335,70 @@ an SI pin and other loads, all on the register-port domain and its
 synchronizers behind the clock mux. The chain-head class holds 2 cells,
 neither on ``scan_in[0]``, whose head missed hold in shift at sign-off
 (3.33 of runs/README.rst).
+
+7. Hold cells of run 20
+=======================
+
+Run 20 built the flow of commit ``31738ac`` (runs/README.rst, 3.34) from a
+clean clone and was signed off; the cells are those of its final
+database, traced with sign-off's extraction at FF (``make hold-cells
+HOLD_RUN="run 20"`` in that clone).
+
+    Hold cells of run 20 by the endpoint that they serve (2150 cells, 215.5 um2).
+    Path figures are means over the worst hold path through each cell: shift mode for
+    scan links and chain heads, func mode for the rest.
+
+    ====================================  =====  ========  ======  ========  ======  ========  =====  =================  =============  ===========  =============  ==============
+    Class                                 Cells  Area um2  by cts  by shift  by grt  by later  on QN  capture-launch ps  clock-to-Q ps  lib hold ps  hold cells ps  worst slack ps
+    ====================================  =====  ========  ======  ========  ======  ========  =====  =================  =============  ===========  =============  ==============
+    Scan link, SI pins only               312    31.7      2       307       3       0         308    60.2               65.7           4.9          41.4           38.4
+    Scan link, SI and functional loads    19     1.9       0       19        0       0         16     69.9               60.3           3.7          58.6           50.6
+    Chain head (scan_in to the first SI)  2      0.2       0       2         0       0         0      -                  -              -2.7         136.8          125.4
+    Register to register (D or logic)     1432   142.8     1208    107       117     0         1259   41.2               50.8           12.7         39.8           21.1
+    Input ports to registers              385    38.9      298     75        12      0         0      -                  -              -3.1         84.2           22.7
+    All                                   2150   215.5     1508    510       132     0         1583
+    ====================================  =====  ========  ======  ========  ======  ========  =====  =================  =============  ===========  =============  ==============
+
+    Hold cells of run 20 by what each drives directly.
+
+    =========================  =====
+    Drives                     Cells
+    =========================  =====
+    other logic                1523
+    SI pins only               310
+    D pins only                175
+    another hold cell          126
+    an SI pin and other loads  16
+    =========================  =====
+
+    Hold cells of run 20 whose output net feeds an SI pin and other loads: 16.
+
+    ========  ============  =====  ====================================================  ====================================================  ========
+    Cell      Drives        Step   Worst hold path from                                  to                                                    slack ps
+    ========  ============  =====  ====================================================  ====================================================  ========
+    hold6949  SI:1,logic:1  shift  u_reg_core.core_rdata[14]$_SDFF_PP0_/QN               u_reg_port.reg_rdata[14]$_SDFF_PP0_/D                 68.04
+    hold6953  SI:1,logic:1  shift  u_reg_core.core_rdata[16]$_SDFF_PP0_/QN               u_reg_port.reg_rdata[16]$_SDFF_PP0_/D                 78.65
+    hold6993  SI:1,logic:1  shift  u_reg_core.core_rdata[2]$_SDFF_PP0_/QN                u_reg_core.core_rdata[25]$_SDFF_PP0_/SI               53.20
+    hold7049  SI:1,logic:1  shift  u_reg_port.u_core_reset_sync.stage1$_DFF_P_/QN        u_reg_port.u_core_reset_sync.q$_DFF_P_/SI             50.65
+    hold7053  SI:1,logic:1  shift  u_reset.u_reg_sync.stage1$_DFF_P_/QN                  u_reset.u_reg_sync.stage2$_DFF_P_/SI                  56.02
+    hold7058  SI:1,logic:1  shift  u_reg_port.u_done_sync.stage1$_DFF_P_/QN              u_reg_port.u_done_sync.q$_DFF_P_/SI                   51.47
+    hold7059  SI:1,logic:1  shift  u_reg_port.u_flush_ack_sync.stage1$_DFF_P_/QN         u_reg_port.u_flush_ack_sync.q$_DFF_P_/SI              51.28
+    hold7063  SI:1,logic:1  shift  u_reg_port.flush_req$_SDFFE_PP0P_/QN                  u_reg_port.flush_answered$_SDFFE_PP0P_/SI             52.00
+    hold7081  SI:1,logic:2  shift  u_reg_port.request_history[0]$_DFF_P_/QN              u_reg_port.stale_request$_DFFE_PP_/SI                 92.74
+    hold7084  SI:1,logic:1  shift  u_reg_port.request_history[1]$_DFF_P_/QN              u_reg_port.flush_pending$_SDFF_PP1_/SI                53.83
+    hold7101  SI:1,logic:1  shift  u_reg_port.reset_seen$_DFF_P_/QN                      u_reg_port.request_history[1]$_DFF_P_/SI              54.96
+    hold7124  SI:1,logic:1  shift  u_reg_port.local_status$_DFFE_PP_/QN                  u_reg_port.aborted$_SDFFE_PP0P_/SI                    58.79
+    hold7125  SI:1,logic:1  shift  u_reg_port.fwd_req$_SDFFE_PP0P_/QN                    u_reg_port.state[4]$_DFF_P_/SI                        56.75
+    hold7134  SI:1,logic:1  shift  u_reg_port.flush_pending$_SDFF_PP1_/QN                u_reg_port.state[2]$_DFF_P_/SI                        63.98
+    hold7146  SI:1,logic:2  shift  u_reg_port.state[1]$_DFF_P_/QN                        u_reg_port.request_history[0]$_DFF_P_/SI              64.71
+    hold7287  SI:1,logic:1  shift  u_ds.u_counters.g_counter[7].value[28]$_SDFF_PP0_/QN  u_ds.u_counters.g_counter[7].value[30]$_SDFF_PP0_/SI  59.58
+    ========  ============  =====  ====================================================  ====================================================  ========
+
+Of the 2,150 cells, 16 sit on a net that feeds an SI pin and other loads,
+each listed above with its worst hold path: 15 on the register-port domain
+and its synchronizers behind the clock mux, as in runs 18 and 19, and one
+on a counter of ``u_ds.u_counters``. All come from the shift step, where
+a flop output whose SI link and functional loads both fell short took one
+cell for both, and each keeps more than 50 ps of hold slack at FF in its
+mode, so none lengthens a path that binds. The two chain-head cells carry
+136.8 ps on average, the port-wire margin of ``flow/shift_hold.tcl``.

@@ -82,7 +82,7 @@ forms of the flow and read `SIGNOFF FAIL` (3.32, 3.33):
 |---|---|---|---|---|
 | Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: clock slew 63.4 ps at TT, hold −28.8 ps in `shift` at one chain head | `SIGNOFF PASS` | `SIGNOFF PASS`, then `--release` |
 | Hold cells (all three repairs) | 5,600 | 2,220 | 2,150 | at most 2,800 |
-| Hold cells on a net with an SI pin and other loads | 1,321 | 15, each listed in runs/hold_cells.rst, 6 | see runs/hold_cells.rst, 7 | none, or listed |
+| Hold cells on a net with an SI pin and other loads | 1,321 | 15, each listed in runs/hold_cells.rst, 6 | 16, each listed in runs/hold_cells.rst, 7 | none, or listed |
 | Standard-cell power, functional workload at TT | 9.646 mW | 9.259 mW | 9.272 mW | less |
 | Standard-cell area | 4,660.1 µm² | 4,300.8 µm² | 4,294.4 µm² | less |
 | Worst setup slack, every mode and corner | +23.4 ps | +14.4 ps | +30.7 ps | at least +23.4 ps |
