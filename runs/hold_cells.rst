@@ -402,3 +402,11 @@ a flop output whose SI link and functional loads both fell short took one
 cell for both, and each keeps more than 50 ps of hold slack at FF in its
 mode, so none lengthens a path that binds. The two chain-head cells carry
 136.8 ps on average, the port-wire margin of ``flow/shift_hold.tcl``.
+
+8. Run 21
+=========
+
+Run 21, the clean build of the release commit ``e24fea3`` (runs/README.rst,
+3.35), rebuilt run 20's final database exactly (the same MD5), so the
+tables of section 7 hold for run 21 as well. ``make hold-cells`` was not
+run again on run 21.

@@ -70,10 +70,38 @@ the project's own model, and the SRAMs are the project's overwrite models.
 2. Results
 ==========
 
-The checks ran on the final database of run 16 (``vtswap/6_final.odb``
-and ``6_final.v``), the signed-off build of commit ``2952ee1``, at the end
-of its ``make signoff`` (runs/README.rst, 3.30), with sign-off's extracted
-SS SPEF of that run. Every check passed.
+The checks ran on the final database of run 21 (``vtswap/6_final.odb``
+and ``6_final.v``), the build of commit ``e24fea3`` on which release 1.2
+rests, at the end of its ``make signoff`` (runs/README.rst, 3.35), with
+sign-off's extracted SS SPEF of that run. Every check passed. Run 20
+(commit ``31738ac``, the same flow files) printed the same lines.
+
+===========  ================================================================
+Key          Run 21, final database
+===========  ================================================================
+scan_shift   PASS: 16 chains of 267 to 268 flops, all 4,285 scan flops
+             shifted, chains 13 to 15 inverting, chain order file in
+             agreement for all 16 chains
+reset_x      PASS: 9 control outputs known in all 415 samples, RTL,
+             synthesized and laid-out netlists, func and bist modes
+macro_slack  PASS: 319.0 ps to SRAM inputs, 283.7 ps from read data,
+             extracted wires (estimate)
+slvt_share   PASS: 1,576 of 28,170 cells, 5.6%
+ir_bist      PASS: 44.4 mW, VDD 12.50 mV (1.79%), VSS 13.10 mV (1.87%)
+             (estimate)
+outline      PASS: core as CORE_AREA, 262.44 x 131.22 um, aspect 2.00,
+             starting utilization 53.4%
+port_skew    PASS: a record, see below
+lef          PASS: 7 items, 308 signal pins on M4 (187) and M5 (121), 25
+             M7 shapes each for VDD and VSS
+liberty      PASS: 9 items, 211 setup, 209 hold and 76 clock-to-output
+             arcs at each corner, FF 1.61 to 1.83 times faster
+===========  ================================================================
+
+The same checks on the final database of run 16 (``vtswap/6_final.odb``
+and ``6_final.v``), the database of release 1.1, at the end of its ``make
+signoff`` (runs/README.rst, 3.30), with sign-off's extracted SS SPEF of
+that run, also all passed:
 
 ===========  ================================================================
 Key          Run 16, final database
@@ -130,12 +158,37 @@ the checks then looked for sign-off's SPEF in a folder that ``make
 signoff`` no longer writes. The worst IR drop is at the two refund RAMs on
 the east edge.
 
-Run 16's final database gave the clock arrivals below at SS, with
-extracted wires and the 5% late derate. The register-port interfaces are
-on ``reg_clk`` behind the clock multiplexer and are left out of the
-core-clock total. Sign-off's port-skew item, which measures the same
-registers against the mean arrival of all registers without the derate,
-passed at 14.5 ps (run 14: 15.3 ps).
+Run 21's final database gave the clock arrivals below at SS, with
+extracted wires and the 5% late derate, as the check prints them. The
+register-port interfaces are on ``reg_clk`` behind the clock multiplexer
+and are left out of the core-clock total, which is computed here from the
+printed lines (the check prints no total). Sign-off's port-skew item,
+which measures the same registers against the mean arrival of all
+registers without the derate, passed at 22.6 ps at SS (run 16: 14.5 ps).
+Run 21's port registers are clocked about 20 ps earlier than run 16's
+and spread less (11.6 ps against 22.1 ps over the core-clock ports); its
+tree has leaf clusters of at most 40 um and the chains follow it
+(runs/README.rst, 3.31 to 3.34).
+
+=========================  =========  ==================  ===========  =========
+Interface                  Registers  Insertion (ps)      Mean (ps)    Skew (ps)
+=========================  =========  ==================  ===========  =========
+Upstream descriptors       45         287.0 to 290.8      288.8        3.8
+Downstream descriptors     45         279.4 to 291.0      287.8        11.6
+Upstream decisions         19         285.2 to 287.0      285.5        1.8
+Downstream decisions       19         284.4 to 287.7      286.4        3.3
+Slot reference             1          279.5               279.5        0.0
+Upstream refunds           28         282.6 to 286.4      284.4        3.8
+Downstream refunds         28         284.4 to 287.7      285.1        3.3
+Refund ready               2          284.3 to 284.5      284.4        0.2
+Register port requests     60         128.9 to 219.3      202.0        90.4
+Register port answers      33         156.2 to 217.8      215.2        61.6
+BIST start                 1          287.0               287.0        0.0
+BIST status                2          280.3 to 283.6      282.0        3.3
+All core-clock ports       190        279.4 to 291.0      286.6        11.6
+=========================  =========  ==================  ===========  =========
+
+Run 16's, in the same form:
 
 =========================  =========  ==================  ===========  =========
 Interface                  Registers  Insertion (ps)      Mean (ps)    Skew (ps)
@@ -213,7 +266,7 @@ liberty_bad.lib                     as the FF model: ports, pg_pins and 495     
 
 The SRAM timing views are abstract and typical only, so the macro slack
 is an estimate. The checks read sign-off's SPEF when it is newer than the
-database, which it was in runs 14 and 16; in runs 11 and 12 they used wires
+database, which it was in runs 14, 16 and 21; in runs 11 and 12 they used wires
 estimated from placement.
 
 The IR figures are estimates. The SRAM powers are the specification's

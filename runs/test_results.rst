@@ -16,9 +16,10 @@ test-results`` repeats the own runs of sections 2 to 4 on a given netlist
 bad inputs of section 5.
 
 The same runs were repeated on the final netlists of run 14, the database
-of release 1.0, and of run 16, the signed-off build of commit ``2952ee1``,
-each by its ``make signoff`` (sections 1.1 and 1.2), with the same
-results. Sections 2 to 5 give the earlier runs on run 12 in full.
+of release 1.0, of run 16, the build of commit ``2952ee1`` on which release
+1.1 rests, and of run 21, the build of commit ``e24fea3`` on which release
+1.2 rests, each by its ``make signoff`` (sections 1.1 to 1.3), with the
+same results. Sections 2 to 5 give the earlier runs on run 12 in full.
 
 The SRAMs are simulated with the project's overwrite models
 (``model/sram``), which have the macros' pins and no timing. Pass and fail
@@ -117,6 +118,26 @@ bits 5, 18 and 9 (estimate, abstract SRAM models); ``test-scan-shift``
 passed 19 items (16 chains of 267 to 268 flops, all 4,285 scan flops
 shifted, chain file in agreement); ``test-scan-x`` found all 4,285 scan
 flops known in 4 captures.
+
+1.3 Runs on run 21 (release 1.2)
+--------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in run 21's clean clone (commit
+``e24fea3``) ran ``make test-results`` on
+``build/flow/results/asap7/plcr/vtswap/6_final.v``, the netlist of the
+final database, and its chain file on 24 Dec 2026 between 12:38
+and 12:51 UTC, after the sign-off run, whose bench and gatesim runs ``bist`` and
+``bist_fault`` also passed on the same netlist. Every result equals run
+14's in the table of 1.1: ``test-bist-map`` passed for NUM_BANKS 6 to
+10; ``test-bist-rtl`` and ``test-bist-gate`` took 5,123 cycles with
+``BIST_STATUS`` 0x00000001 and ``BIST_FAIL`` 0x00000000, and the faults
+in ``u_us.g_bank[5]``, ``u_ds.u_profile`` and ``u_us.u_refund_ram`` set
+only bits 5, 18 and 9 (estimate, abstract SRAM models);
+``test-scan-shift`` passed 19 items (16 chains of 267 to 268 flops, all
+4,285 scan flops shifted, chain file in agreement); ``test-scan-x``
+found all 4,285 scan flops known in 4 captures. The chains of run 21
+follow the built clock tree (runs/README.rst, 3.31), so their order
+differs from run 16's; their lengths and inversions are the same.
 
 2. Memory BIST
 ==============
