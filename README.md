@@ -11,78 +11,75 @@ port, March C− memory BIST and full scan. It is specified in
 ordering rules), and `doc/integration.rst` is the datasheet for chip
 integration.
 
-![Routed layout of run 16](doc/images/plcr_routed.png)
+![Routed layout of run 21](doc/images/plcr_routed.png)
 
 ## Status
 
-Release 1.1 (commit `f5dd871`) is the last signed-off state. Run 16 is
-`make signoff SIGNOFF_ARGS=--record` on 8 threads in a clean clone of
-commit `2952ee1`, built from RTL to GDS and signed off in one make
-(runs/README.rst, 3.30). The sign-off command's verdict:
+Release 1.2 is the last signed-off state (section Releases). It rests on
+run 21, `make signoff SIGNOFF_ARGS=--record` on 8 threads in a clean clone
+of commit `e24fea3`, built from RTL to GDS and signed off in one make
+(runs/README.rst, 3.35). The sign-off command's verdict:
 
-    SIGNOFF PASS plcr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS plcr: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The flow on `main` has changed since, to recover the hold cells and clock
-power that the closure spent, and is not yet signed off (next section).
-The tables below are run 16's. The not-applicable groups have nothing to
-judge there: no frozen database is named, ASAP7 has no antenna rules, no
-view was named for rebuild comparison, the block holds no hardened block,
-no fault is planted, and `record` was written by that run rather than
-compared. The own checks ran at the end of the same make on the final
-database. Timing figures on paths that touch the SRAMs, power and IR rest
-on the abstract SRAM views and the specification's SRAM powers and are
-estimates.
+The tables below are run 21's. The not-applicable groups have nothing to
+judge there: no frozen database is named, ASAP7 has no antenna rules, the
+block holds no hardened block, no fault is planted, and `record` was
+written by that run rather than compared. `rebuilt` compared the views
+committed in `handoff/` with the ones that the same make rebuilt. The own
+checks ran at the end of the same make on the final database. Timing
+figures on paths that touch the SRAMs, power and IR rest on the abstract
+SRAM views and the specification's SRAM powers and are estimates.
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C | worst setup slack +23.4 ps over every mode and corner, extracted | run 16, sign-off |
-| Hold at FF (every mode) | +16.1 ps at FF, +35.3 ps at SS, in `func`, `bist` and `shift` | run 16, sign-off |
-| Clock skew at the port registers ≤ 50 ps | 14.5 ps at SS, 10.4 at TT, 12.8 at FF, none over | run 16, sign-off |
-| Clock slew at TT ≤ 60 ps | 31.9 ps | run 16, sign-off |
-| Slew, capacitance, fanout within Liberty and SDC limits | no pin over; worst slew 0.309 ns at SS against 0.32 (one driver given its SLVT twin on the routed database by `flow/eco_vt.tcl`) | run 16, sign-off |
-| One descriptor and one refund per slot per direction | 4.0 cycles per decision, 4.0 cycles per refund | bench run `workload`, run 16 sign-off |
-| Decision latency ≤ 11 cycles, fixed | 10 cycles in every run (spread 0) | bench, run 16 sign-off |
-| BIST of all 20 macros within 8,000 cycles | 5,123 cycles, per-macro results on the register port | bench run `bist`, run 16 sign-off; runs/test_results.rst |
-| About 25,000 cells at NUM_BANKS = 8 (ceiling 50,000 in the limits). The plan's 50,000 was corrected after the first synthesis gave 25,294 cells at 8 banks, and 9 or 10 banks do not fit the 2:1 outline (runs/README.rst, 3.6) | 24,678 cells synthesized, 31,741 placed in the final database | run 16, sign-off |
-| Outline about 2:1 at 53% starting utilization | die 264.60 × 133.38 µm (35,292 µm², goal at most 35,292.4), core 262.44 × 131.22 µm, 53.4% at the start | run 16, sign-off and own check `outline` |
-| Static IR in the functional workload | VDD 1.27%, VSS 1.23% (sign-off's `ir`, fed at the M7 pins; estimate) | run 16, sign-off |
-| Signal routing on M1 to M7, DRC clean | routed on M2 to M7, 0 router violations, sign-off DRC and LVS passed | run 16, sign-off |
-| Power | 108.9 mW in the functional workload (99.2 mW of it in the SRAM views, an estimate) | run 16, sign-off |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C | worst setup slack +30.7 ps over every mode and corner, extracted | run 21, sign-off |
+| Hold at FF (every mode) | +14.2 ps at FF, +39.2 ps at SS, in `func`, `bist` and `shift` | run 21, sign-off |
+| Clock skew at the port registers ≤ 50 ps | 22.6 ps at SS, 19.4 at TT, 17.5 at FF, none over | run 21, sign-off |
+| Clock slew at TT ≤ 60 ps | 33.2 ps | run 21, sign-off |
+| Slew, capacitance, fanout within Liberty and SDC limits | no pin over; worst slew 0.297 ns at SS against 0.32 | run 21, sign-off |
+| One descriptor and one refund per slot per direction | 4.0 cycles per decision, 4.0 cycles per refund | bench run `workload`, run 21 sign-off |
+| Decision latency ≤ 11 cycles, fixed | 10 cycles in every run (spread 0) | bench, run 21 sign-off |
+| BIST of all 20 macros within 8,000 cycles | 5,123 cycles, per-macro results on the register port | bench run `bist`, run 21 sign-off; runs/test_results.rst |
+| About 25,000 cells at NUM_BANKS = 8 (ceiling 50,000 in the limits). The plan's 50,000 was corrected after the first synthesis gave 25,294 cells at 8 banks, and 9 or 10 banks do not fit the 2:1 outline (runs/README.rst, 3.6) | 24,678 cells synthesized, 28,170 placed in the final database | run 21, sign-off |
+| Outline about 2:1 at 53% starting utilization | die 264.60 × 133.38 µm (35,292 µm², goal at most 35,292.4), core 262.44 × 131.22 µm, 53.4% at the start | run 21, sign-off and own check `outline` |
+| Static IR in the functional workload | VDD 1.27%, VSS 1.23% (sign-off's `ir`, fed at the M7 pins; estimate) | run 21, sign-off |
+| Signal routing on M1 to M7, DRC clean | routed on M2 to M7, 0 router violations, sign-off DRC and LVS passed | run 21, sign-off |
+| Power | 108.5 mW in the functional workload (99.2 mW of it in the SRAM views, an estimate) | run 21, sign-off |
 
-Own checks (run 16, at the end of its `make signoff`; runs/own_checks.rst):
+Own checks (run 21, at the end of its `make signoff`; runs/own_checks.rst):
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
-| Macro-pin setup slack ≥ 40 ps in `func` at SS | 326.6 ps into the macros, 291.5 ps from read data, extracted wires (estimate: abstract SRAM models) | own check `macro_slack`, run 16 |
-| SLVT ≤ 28% of cells | 5.1% (1,618 of 31,741 cells) | own check `slvt_share`, run 16 |
-| Scan: 16 chains within one flop | 16 chains of 267 to 268 flops, shift simulated through every chain | own check `scan_shift`, run 16 |
-| Static IR ≤ 2% per rail, every macro in BIST | VDD 1.79%, VSS 1.87% with every SRAM in BIST (estimate: SRAM powers of the requirements) | own check `ir_bist`, run 16 |
-| No unknown control output after reset | 9 control outputs known in all 415 samples, RTL and both netlists, `func` and `bist` | own check `reset_x`, run 16 |
+| Macro-pin setup slack ≥ 40 ps in `func` at SS | 319.0 ps into the macros, 283.7 ps from read data, extracted wires (estimate: abstract SRAM models) | own check `macro_slack`, run 21 |
+| SLVT ≤ 28% of cells | 5.6% (1,576 of 28,170 cells) | own check `slvt_share`, run 21 |
+| Scan: 16 chains within one flop | 16 chains of 267 to 268 flops, shift simulated through every chain | own check `scan_shift`, run 21 |
+| Static IR ≤ 2% per rail, every macro in BIST | VDD 1.79%, VSS 1.87% with every SRAM in BIST (estimate: SRAM powers of the requirements) | own check `ir_bist`, run 21 |
+| No unknown control output after reset | 9 control outputs known in all 415 samples, RTL and both netlists, `func` and `bist` | own check `reset_x`, run 21 |
 
-## Hold cells and clock power (release 1.2, open)
+## Hold cells and clock power (release 1.2)
 
-The flow now orders the scan chains on the built clock tree
-(`flow/scan_restitch.tcl`), leaves the scan links within one domain to the
-shift step, repairs hold to a margin by class of capture, each set from the
-loss of hold slack from the estimate to the extraction measured on run 16
-(runs/hold_cells.rst), gives each chain head its `scan_in` port wire's
-estimated delay on top, keeps leaf clusters within 40 µm, and gives the
-cells of paths under 30 ps of setup slack their SLVT twins on the routed
-database (`flow/eco_vt.tcl`). Run 20, `make signoff
-SIGNOFF_ARGS=--record` on 8 threads in a clean clone of commit `31738ac`,
-signed that flow off (runs/README.rst, 3.34):
+Release 1.1 spent 5,600 hold cells on 4,285 flops, most of them on scan
+links (runs/hold_cells.rst). The flow now orders the scan chains on the
+built clock tree (`flow/scan_restitch.tcl`), leaves the scan links within
+one domain to the shift step, repairs hold to a margin by class of
+capture, each set from the loss of hold slack from the estimate to the
+extraction measured on run 16 (runs/hold_cells.rst), gives each chain head
+its `scan_in` port wire's estimated delay on top, keeps leaf clusters
+within 40 µm, and gives the cells of paths under 30 ps of setup slack
+their SLVT twins on the routed database (`flow/eco_vt.tcl`). Runs 18
+(commit `f5ea42f`) and 19 (commit `cc46665`) built earlier forms of this
+flow and read `SIGNOFF FAIL` (runs/README.rst, 3.32, 3.33); run 20 (commit
+`31738ac`) and run 21 (commit `e24fea3`, the same flow files and the
+committed views) read `SIGNOFF PASS` (3.34, 3.35). Standard-cell power is
+sign-off's `power_mw` less `macro_power_mw`, at TT in the functional
+workload.
 
-    SIGNOFF PASS plcr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-Its BIST and scan runs and own checks ran at the end of the same make.
-Runs 18 (commit `f5ea42f`) and 19 (commit `cc46665`) built the earlier
-forms of the flow and read `SIGNOFF FAIL` (3.32, 3.33):
-
-| Item | Run 16 | Run 19 | Run 20 | Aim of release 1.2 |
+| Item | Run 16 (release 1.1) | Run 19 | Run 21 (release 1.2) | Aim of release 1.2 |
 |---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: clock slew 63.4 ps at TT, hold −28.8 ps in `shift` at one chain head | `SIGNOFF PASS` | `SIGNOFF PASS`, then `--release` |
-| Hold cells (all three repairs) | 5,600 | 2,220 | 2,150 | at most 2,800 |
-| Hold cells on a net with an SI pin and other loads | 1,321 | 15, each listed in runs/hold_cells.rst, 6 | 16, each listed in runs/hold_cells.rst, 7 | none, or listed |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: clock slew 63.4 ps at TT, hold −28.8 ps in `shift` at one chain head | `SIGNOFF PASS`, then `--release`: `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, then `--release` |
+| Hold cells (all three repairs, final database) | 5,600 | 2,220 | 2,150 | at most 2,800 |
+| Hold cells on a net with an SI pin and other loads | 1,321 | 15, each listed in runs/hold_cells.rst, 6 | 16, each listed with its reason in runs/hold_cells.rst, 7 | none, or listed |
 | Standard-cell power, functional workload at TT | 9.646 mW | 9.259 mW | 9.272 mW | less |
 | Standard-cell area | 4,660.1 µm² | 4,300.8 µm² | 4,294.4 µm² | less |
 | Worst setup slack, every mode and corner | +23.4 ps | +14.4 ps | +30.7 ps | at least +23.4 ps |
@@ -93,41 +90,63 @@ forms of the flow and read `SIGNOFF FAIL` (3.32, 3.33):
 | Static IR in the workload | 1.27% | 1.27% | 1.27% | met |
 | Clock-tree power | 4.31 mW, 1,075 instances | 4.00 mW, 937 instances | 4.00 mW, 947 instances | reported |
 
-The views that run 20 built (LEF, SS and FF Liberty, three SDC, chain
-order) are committed in `handoff/` with a `[[rebuilt]]` entry each
-(commit `fb28477`); `signoff run --only rebuilt,lock` in a clone of that
-commit on run 20's build passed. Release 1.2 is not yet made: it needs a
-clean `make signoff` of the commit that holds the views, which compares
-them, and `signoff run signoff/plcr.toml --release` after it. Until then
-the tables above this section and release 1.1 stand.
+Power by part, from sign-off's instance report of the same workload at TT
+(`scripts/power_parts.py`; the SRAM rows are the abstract views' own
+figures, while sign-off's `macro_power_mw` of 99.2 mW uses the
+specification's SRAM powers; estimates):
+
+| Part | Run 16 (mW) | Run 21 (mW) |
+|---|---|---|
+| SRAM views | 62.040 | 62.040 |
+| Clock tree (1,075 and 947 instances) | 4.309 | 3.995 |
+| Flops (4,285) | 2.908 | 2.966 |
+| Hold cells (5,600 and 2,150) | 0.360 | 0.199 |
+| Other standard cells | 2.069 | 2.111 |
+| Standard cells | 9.646 | 9.272 |
+
+The hold cells that remain on nets with an SI pin and other loads (16 in
+run 21) are each listed with the reason in runs/hold_cells.rst, section 7.
+The clock tree takes 3.995 mW in run 21 against 4.309 mW in run 16 (7%
+less), with 947 instances against 1,075; it is reported, not a target.
 
 ## Releases
 
-Release 1.1 (commit `f5dd871`) rests on run 16 and its hand-off views. After
-run 16's `make signoff`, `signoff run signoff/plcr.toml --release -j 8`
-in the same clone, on the same database, applied the release bars and
-compared the run with `runs/signoff.csv`:
+Release 1.2 rests on run 21 (commit `e24fea3`) and the hand-off views
+committed in `handoff/`, which sign-off's `rebuilt` group compared with
+the ones that run 21 rebuilt. After run 21's `make signoff`, `signoff run
+signoff/plcr.toml --release -j 8` in the same clone, on the same database,
+applied the release bars and compared the run with `runs/signoff.csv`:
 
+    PASS  rebuilt      7 of 7 items passed, 1 s
+    PASS  mutants      2 of 2 items passed, 1675 s
     PASS  record       21 of 21 items passed, 0 s
-    SIGNOFF PASS plcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS plcr: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Release 1.0 (commit `e3e53be`) rests on run 14, which read `SIGNOFF OPEN` on
-slew and shift-mode hold (runs/README.rst, 3.22 to 3.24); both are closed
-in run 16.
+Release 1.1 (commit `f5dd871`) rests on run 16 (commit `2952ee1`), whose
+`--release` run read `SIGNOFF PASS plcr: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults`. Release 1.0 (commit `e3e53be`)
+rests on run 14, which read `SIGNOFF OPEN` on slew and shift-mode hold
+(runs/README.rst, 3.22 to 3.24); both were closed in run 16. Release tags
+are not kept in the repository: each release is named here by its commit.
 
 Open items that sign-off does not judge:
 
 - the routed ECO stage (`make eco`): this OpenROAD's detailed router
   reworks the whole layout on a routed database, and the stage has not
   converged (runs/README.rst, 3.26 and 3.29). `make signoff` does not use
-  it; slew misses that a threshold swap mends are mended on the routed
-  database by `flow/eco_vt.tcl`;
+  it; slew misses and paths under 30 ps of setup slack are mended on the
+  routed database by `flow/eco_vt.tcl`;
 - the Liberty views are written without derates, because
   `write_timing_model` sets the SDC's derates aside while it times the
-  block (`make check-liberty-arc` misses by 32.8 ps at SS on run 16), so a
-  top that applies its own 5% keeps only 5% of the SRAMs' 10%
-  (doc/integration.rst);
+  block (`make check-liberty-arc` misses by 32.2 ps at SS and 13.6 ps at FF on run 20's final database,
+  which run 21 rebuilt unchanged), so a top
+  that applies its own 5% keeps only 5% of the SRAMs' 10%
+  (doc/integration.rst, 9.2);
 - mutant survivors 0, 3 and 9 (runs/function.rst, section 3);
+- the `scan_in` port buffers sit beside their chain heads, up to about
+  220 µm from the south-edge pins, so the chip's driver sees that wire;
+  the shift-hold margin of each head includes the wire's estimated delay,
+  and moving the buffers to the pins was not tried;
 - figures on paths that touch the SRAMs, power and IR rest on the
   abstract SRAM views and are estimates.
 
@@ -139,7 +158,7 @@ Open items that sign-off does not judge:
 `build/handoff/notes.txt`, which says where each came from, after it.
 The LEF, Liberty, SDC and chain order views of run 20 are committed in
 `handoff/` (handoff/README.rst), and sign-off compares them with the
-rebuilt ones.
+rebuilt ones: in run 21 all 7 `rebuilt` items passed.
 
 | View | File | Content |
 |---|---|---|
