@@ -15,7 +15,8 @@ integration.
 
 ## Status
 
-Release 1.2 is the last signed-off state (section Releases). It rests on
+Release 1.2 (commit `ea5b388`) is the last signed-off state (section
+Releases). It rests on
 run 21, `make signoff SIGNOFF_ARGS=--record` on 8 threads in a clean clone
 of commit `e24fea3`, built from RTL to GDS and signed off in one make
 (runs/README.rst, 3.35). The sign-off command's verdict:
@@ -111,7 +112,7 @@ less), with 947 instances against 1,075; it is reported, not a target.
 
 ## Releases
 
-Release 1.2 rests on run 21 (commit `e24fea3`) and the hand-off views
+Release 1.2 (commit `ea5b388`) rests on run 21 (commit `e24fea3`) and the hand-off views
 committed in `handoff/`, which sign-off's `rebuilt` group compared with
 the ones that run 21 rebuilt. After run 21's `make signoff`, `signoff run
 signoff/plcr.toml --release -j 8` in the same clone, on the same database,
