@@ -150,11 +150,11 @@ if {$has_reg_clk} {
   set reg_held_words  [get_cells {u_reg_port.fwd_*}]
   set core_held_words [get_cells {u_reg_core.core_rdata* u_reg_core.core_aborted* u_reg_core.core_rejected*}]
 
-  # request flags into the core synchronizers
+  # request flags and the reset acknowledge into the core synchronizers
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to $core_sync_first
   set_false_path -hold -from [get_clocks reg_clk] -to $core_sync_first
 
-  # done, flush acknowledge and core reset into the register-port synchronizers
+  # done, flush acknowledge and core reset flag into the register-port synchronizers
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $reg_sync_first
   set_false_path -hold -from [get_clocks clk] -to $reg_sync_first
 

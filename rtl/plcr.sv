@@ -70,6 +70,7 @@ module plcr #(
 
   logic                 reg_domain_clk;
   logic                 core_rst;
+  logic                 core_rst_next;
   logic                 reg_rst;
   logic                 test_enable;
   logic [1:0]           phase;
@@ -90,6 +91,8 @@ module plcr #(
   logic                 core_aborted;
   logic                 core_rejected;
   logic                 flush_ack;
+  logic                 core_reset_flag;
+  logic                 core_reset_ack;
 
   // register access toward the directions
   logic                 us_mreq_valid;
@@ -143,6 +146,7 @@ module plcr #(
     .reg_rst_n      (reg_rst_n),
     .test_mode      (test_mode),
     .core_rst       (core_rst),
+    .core_rst_next  (core_rst_next),
     .reg_rst        (reg_rst)
   );
 
@@ -157,6 +161,7 @@ module plcr #(
   ) u_timebase (
     .clk         (clk),
     .rst         (core_rst),
+    .rst_next    (core_rst_next),
     .test_enable (test_enable),
     .bist_mode   (bist_mode),
     .phase       (phase),
@@ -174,6 +179,7 @@ module plcr #(
   ) u_us (
     .clk             (clk),
     .rst             (core_rst),
+    .rst_next        (core_rst_next),
     .test_mode       (test_mode),
     .test_enable     (test_enable),
     .bist_mode       (bist_mode),
@@ -221,6 +227,7 @@ module plcr #(
   ) u_ds (
     .clk             (clk),
     .rst             (core_rst),
+    .rst_next        (core_rst_next),
     .test_mode       (test_mode),
     .test_enable     (test_enable),
     .bist_mode       (bist_mode),
@@ -297,7 +304,8 @@ module plcr #(
     .core_aborted  (core_aborted),
     .core_rejected (core_rejected),
     .flush_ack     (flush_ack),
-    .core_in_reset (core_rst)
+    .core_reset_flag (core_reset_flag),
+    .core_reset_ack  (core_reset_ack)
   );
 
   plcr_reg_core #(
@@ -312,11 +320,13 @@ module plcr #(
     .fwd_addr         (fwd_addr),
     .fwd_wdata        (fwd_wdata),
     .flush_req        (flush_req),
+    .reset_ack        (core_reset_ack),
     .core_done        (core_done),
     .core_rdata       (core_rdata),
     .core_aborted     (core_aborted),
     .core_rejected    (core_rejected),
     .flush_ack        (flush_ack),
+    .reset_flag       (core_reset_flag),
     .restamp          (restamp),
     .running          (running),
     .bist_done        (bist_done),

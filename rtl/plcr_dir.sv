@@ -6,6 +6,7 @@ module plcr_dir #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 rst_next,
   input  logic                 test_mode,
   input  logic                 test_enable,
   input  logic                 bist_mode,
@@ -135,6 +136,7 @@ module plcr_dir #(
   ) u_refund_queue (
     .clk              (clk),
     .rst              (rst),
+    .rst_next         (rst_next),
     .test_enable      (test_enable),
     .phase            (phase),
     .running          (running),

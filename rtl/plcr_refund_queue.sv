@@ -6,6 +6,7 @@ module plcr_refund_queue #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_next,
   input  logic        test_enable,
   input  logic [1:0]  phase,
   input  logic        running,
@@ -80,7 +81,6 @@ module plcr_refund_queue #(
       write_pointer <= 6'd0;
       read_pointer  <= 6'd0;
       count         <= 7'd0;
-      rfd_ready     <= 1'b0;
       ready_q       <= 1'b0;
       read_q        <= 1'b0;
       head_valid    <= 1'b0;
@@ -92,10 +92,19 @@ module plcr_refund_queue #(
         read_pointer <= read_pointer + 6'd1;
       end
       count      <= count_next;
-      rfd_ready  <= ready_next;
       ready_q    <= rfd_ready;
       read_q     <= read;
       head_valid <= read_q;
+    end
+  end
+
+  // The ready output clears a cycle ahead of the reset, so it is low in every
+  // cycle of the reset, the first included.
+  always_ff @(posedge clk) begin
+    if (rst | rst_next) begin
+      rfd_ready <= 1'b0;
+    end else begin
+      rfd_ready <= ready_next;
     end
   end
 

@@ -15,6 +15,7 @@ module plcr_reg_core #(
   input  logic [11:0]          fwd_addr,
   input  logic [31:0]          fwd_wdata,
   input  logic                 flush_req,
+  input  logic                 reset_ack,
 
   // to the register port
   output logic                 core_done,
@@ -22,6 +23,7 @@ module plcr_reg_core #(
   output logic                 core_aborted,
   output logic                 core_rejected,
   output logic                 flush_ack,
+  output logic                 reset_flag,
 
   // core status
   input  logic                 restamp,
@@ -93,6 +95,8 @@ module plcr_reg_core #(
   state_t        state_next;
   logic          fwd_req_sync;
   logic          flush_req_sync;
+  logic          reset_ack_sync;
+  logic          reset_pending;
   logic          capture;
   logic          capture_clk;
   logic          command_we;
@@ -155,6 +159,29 @@ module plcr_reg_core #(
     .q   (flush_req_sync)
   );
 
+  plcr_sync2 u_reset_ack_sync (
+    .clk (clk),
+    .d   (reset_ack),
+    .q   (reset_ack_sync)
+  );
+
+  // ---------------------------------------------------------------
+  // Reset flag
+  // ---------------------------------------------------------------
+  // Set by every core reset and held until the register side has seen it
+  // and acknowledged it through both synchronizers, however short the reset.
+  // Until the acknowledge has fallen again the core executes no request: it
+  // answers one that is high as aborted.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_flag <= 1'b1;
+    end else if (reset_ack_sync) begin
+      reset_flag <= 1'b0;
+    end
+  end
+
+  assign reset_pending = reset_flag | reset_ack_sync;
+
   // command capture, qualified by the synchronized request
   assign capture = (state == IDLE) & fwd_req_sync;
 
@@ -186,7 +213,7 @@ module plcr_reg_core #(
       WAIT_LOW: begin
         if (core_done | fwd_req_sync) begin
           state_next = DONE;
-        end else begin
+        end else if (~reset_pending) begin
           state_next = IDLE;
         end
       end
@@ -202,7 +229,7 @@ module plcr_reg_core #(
       end
       DONE: begin
         if (~fwd_req_sync) begin
-          state_next = IDLE;
+          state_next = reset_pending ? WAIT_LOW : IDLE;
         end
       end
       default: begin
@@ -230,8 +257,9 @@ module plcr_reg_core #(
 
   assign execute = (state == BUSY) & ~issued;
 
-  // A request still high after a core reset may have run already, so it is
-  // answered as aborted without running again.
+  // A request seen high after a core reset, until the register side has
+  // acknowledged the reset, may have run already or may carry a command whose
+  // staging the reset cleared, so it is answered as aborted without running.
   assign abort = ~rst & (state == WAIT_LOW) & ~core_done & fwd_req_sync;
 
   assign waiting  = us_mreq_valid | ds_mreq_valid | us_preq_valid | ds_preq_valid;

@@ -27,7 +27,8 @@ module plcr_reg_port (
   input  logic        core_aborted,
   input  logic        core_rejected,
   input  logic        flush_ack,
-  input  logic        core_in_reset
+  input  logic        core_reset_flag,
+  output logic        core_reset_ack
 );
 
   localparam logic [11:0] ADDR_ID          = 12'h000;
@@ -86,11 +87,15 @@ module plcr_reg_port (
     .q   (flush_ack_sync)
   );
 
+  // The core holds its reset flag until this acknowledge reaches it, so
+  // every core reset is seen here, however short.
   plcr_sync2 u_core_reset_sync (
     .clk (clk),
-    .d   (core_in_reset),
+    .d   (core_reset_flag),
     .q   (core_reset_sync)
   );
+
+  assign core_reset_ack = core_reset_sync;
 
   // address decode
   assign is_local    = (reg_addr == ADDR_ID) | (reg_addr == ADDR_PORT_STATUS);
@@ -140,28 +145,36 @@ module plcr_reg_port (
         end
       end
 
+      // reg_ack rises only for a request sampled high at the same edge; a
+      // request dropped in a register-port reset leaves the port free
       LOCAL: begin
-        state_next  = ACK;
-        ack_next    = 1'b1;
-        rdata_load  = 1'b1;
-        rdata_next  = local_status ? status_word : ID_VALUE;
-        status_load = ~local_status_read;
+        if (reg_req) begin
+          state_next  = ACK;
+          ack_next    = 1'b1;
+          rdata_load  = 1'b1;
+          rdata_next  = local_status ? status_word : ID_VALUE;
+          status_load = ~local_status_read;
+        end else begin
+          state_next = IDLE;
+        end
       end
 
       FORWARD: begin
-        if (done_sync) begin
+        if (done_sync | core_reset_sync) begin
+          fwd_req_next = 1'b0;
+          state_next   = IDLE;
+        end
+        if (done_sync & reg_req) begin
           state_next    = ACK;
           ack_next      = 1'b1;
-          fwd_req_next  = 1'b0;
           rdata_load    = 1'b1;
           rdata_next    = core_rdata;
           status_load   = 1'b1;
           aborted_next  = core_aborted;
           rejected_next = core_rejected;
-        end else if (core_reset_sync) begin
+        end else if (core_reset_sync & reg_req) begin
           state_next   = ACK;
           ack_next     = 1'b1;
-          fwd_req_next = 1'b0;
           rdata_load   = 1'b1;
           status_load  = 1'b1;
           aborted_next = 1'b1;

@@ -6,6 +6,7 @@ module plcr_timebase #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_next,
   input  logic        test_enable,
   input  logic        bist_mode,
   output logic [1:0]  phase,
@@ -109,9 +110,10 @@ module plcr_timebase #(
   // restamp_active takes its pass value during reset, so it is masked there
   assign restamp = restamp_active & ~rst;
 
-  // slot reference, registered for the output budget
+  // slot reference, registered for the output budget; it clears a cycle
+  // ahead of the reset, so it is low in every cycle of the reset
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | rst_next) begin
       slot_start <= 1'b0;
     end else begin
       slot_start <= running_next & (phase_next == 2'd0);

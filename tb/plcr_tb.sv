@@ -1339,7 +1339,7 @@ module plcr_tb;
   end
 
   // assertion: mode pins move only under reset. bist_mode needs rst_n sampled
-  // low by two clk edges, because the pin reaches the logic before the
+  // low by three clk edges, because the pin reaches the logic before the
   // synchronized reset does, and it must not move as rst_n rises.
   int     rst_low_edges = 0;
   longint bist_mode_moved = -1;
@@ -1360,7 +1360,7 @@ module plcr_tb;
   always @(bist_mode) begin
     if (cycle > 0) begin
       bist_mode_moved = cycle;
-      if (rst_n !== 1'b0 || rst_low_edges < 2) mode_pin_violation("bist_mode changed before rst_n had been low at two clk edges");
+      if (rst_n !== 1'b0 || rst_low_edges < 3) mode_pin_violation("bist_mode changed before rst_n had been low at three clk edges");
     end
   end
 
@@ -3726,7 +3726,7 @@ module plcr_tb;
       wait_cycles(10);
       rst_n = 1'b1;
       rise  = cycle;
-      base  = rise + 2 + RESTAMP_CYCLES;
+      base  = rise + 3 + RESTAMP_CYCLES;
       case_record = 1'b1;
       last = base;
       foreach (descs[i]) begin
