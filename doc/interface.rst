@@ -397,7 +397,9 @@ The cases at the edges of each reset are these:
   ends belongs to the access that the reset interrupted. It completes at once
   with the aborted bit and is not forwarded. A request that was low in some
   cycle while ``reg_rst_n`` was low, other than the first, is a new access,
-  which waits for the flush and then completes normally.
+  which waits for the flush and then completes normally. One raised at the
+  first ``reg_clk`` edge after the fall either completes with the aborted bit
+  without being forwarded, or is a new access.
 * A register-port reset alone leaves an access pending in the core to finish
   there. Its completion is discarded, and the flush keeps it from answering
   the next access.
@@ -410,10 +412,10 @@ The cases at the edges of each reset are these:
 
 Addresses are 12-bit word addresses and every register is 32 bits wide. The
 access types are RO (read only, writes ignored), RW, and CMD (a write executes
-a command, and a read returns the last command written). Unused bits read 0.
-Addresses not listed read 0 and ignore writes, and neither is rejected. A core
-reset sets every core-domain register to the value below, and a register-port
-reset clears ``PORT_STATUS[2:1]``.
+a command, and a read returns the last command written, executed or rejected).
+Unused bits read 0. Addresses not listed read 0 and ignore writes, and neither
+is rejected. A core reset sets every core-domain register to the value below,
+and a register-port reset clears ``PORT_STATUS[2:1]``.
 
 .. table:: Register map
 
@@ -592,7 +594,7 @@ A BIST run is made in the following order:
    next start. ``bist_fail`` is high if any macro has failed.
 #. To leave BIST, ``rst_n`` is taken low, ``bist_mode`` is set to 0, and after
    the reset every profile and meter is written again, since March C−
-   overwrites them.
+   overwrites them. Without a run, BIST mode changes no word.
 
 A rising edge of ``bist_start`` with ``bist_mode`` low is ignored. A start
 edge during a run restarts the run. ``bist_mode`` must be stable from at
@@ -711,9 +713,10 @@ A sweep step refills a meter and writes it back. Because credits are exact
 integers and caps apply to sums of non-negative credits, a refill split into
 two steps gives the same word as one refill while the profile is unchanged
 and the elapsed time stays within the timestamp wrap. Sweep steps therefore
-change no decision and no read result, except as stated in section 9.3, and a
-check need not follow the position of the sweep. The sweep takes every A
-operation without a descriptor or meter command and every B operation without
+change no decision and no read result, and a check need not follow the position
+of the sweep, except as stated in section 9.3 and across a core reset, whose
+restamp pass keeps the tokens of the meter's last refill. The sweep takes every
+A operation without a descriptor or meter command and every B operation without
 a refund or meter command.
 
 9.6 Counter reads during traffic
@@ -776,8 +779,7 @@ The three sources that name a subscriber treat one at or above
   meter access. It counts in counters 2, 3 and 6, and in counter 9 if its
   colour code is 3.
 * A refund is accepted, dropped at the range check in cycle c + 1 and counted
-  in counter 7. It is never admitted and counts in N(c) of section 5.4 only
-  until it is dropped.
+  in counter 7. It is never admitted and never counts in Q(c) of section 5.4.
 * A meter command on ``MTR_CMD`` issues no operation and completes with the
   rejected bit.
 
@@ -807,5 +809,7 @@ above the cap.
 
 A meter that no operation touches for 4,096 units of its profile reads a
 folded elapsed time and is under-credited, never over-credited. The sweep
-prevents this unless descriptors fill every A operation and refunds every B
-operation for longer than the wrap (datasheet, section 6.1).
+prevents this while every span of 4,096 units (65,536 slots at ``k`` = 0) holds
+at least 256 × NUM_BANKS operations of the direction without a descriptor,
+refund or meter command, which the 100G line rate always leaves (datasheet,
+section 6.1).

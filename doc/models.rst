@@ -342,11 +342,12 @@ stated in the datasheet or the interface specification, or differ from them.
    reset is answered at once with the aborted bit and is not forwarded. A
    requester may drop its request in the reset or hold it, and may start a
    new access in the first cycle after the reset. The RTL narrows this rule
-   to a request that stayed high in every cycle of the synchronized reset. A
-   request that was low in some cycle of the reset is a new access, which
-   waits for the flush and is then served, so an access raised in the first
-   cycle after ``reg_rst_n`` rises is not lost to the synchronizer delay. The
-   model keeps the wider rule and does not check the narrower one.
+   to a request that was high at the two edges before the synchronized reset
+   starts and at every edge of that reset. A request that was low in some cycle
+   of the reset is a new access, which waits for the flush and is then served,
+   so an access raised in the first cycle after ``reg_rst_n`` rises is not lost
+   to the synchronizer delay. The model keeps the wider rule and does not check
+   the narrower one.
 #. The held request data (address, data, write flag) have no reset and change
    only when a new request is forwarded. The core may take a request whose
    level was still in its synchronizer when ``reg_rst_n`` asserted.

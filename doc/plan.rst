@@ -296,10 +296,11 @@ refund or register request, and wraps at the end of the subscriber range.
 At the line rate of 148.8 Mpps at least 40% of the A operations are free, so a
 full pass of 2,048 subscribers takes at most 5,120 slots (20.5 µs), one
 twelfth of the shortest wrap. Refunds only use B, and at most one per slot
-arrives, so the bound holds with any refund load. If descriptors fill every A
-operation and refunds every B operation for longer than the wrap, a meter that
-nothing touched reads a folded elapsed time and is under-credited, never
-over-credited, since the folded value is smaller than the true one.
+arrives, so the bound holds with any refund load. If some span of 4,096 units
+holds fewer than 256 × NUM_BANKS operations of the direction without a
+descriptor, refund or register request, a meter that nothing touched in that
+span reads a folded elapsed time and is under-credited, never over-credited,
+since the folded value is smaller than the true one.
 
 6.2 Restamp after a core reset
 ------------------------------
