@@ -111,8 +111,9 @@ A decision never carries code 3.
 2.3 Static pins
 ---------------
 
-``bist_mode`` may change only while ``rst_n`` is low, and ``test_mode`` only
-while both ``rst_n`` and ``reg_rst_n`` are low. ``scan_en`` and ``test_mode``
+``bist_mode`` may change only while ``rst_n`` is low and has been sampled low
+by three edges of ``clk``, and ``test_mode`` only while both ``rst_n`` and
+``reg_rst_n`` are low. ``scan_en`` and ``test_mode``
 are low in the ``func`` and ``bist`` modes. In the RTL ``scan_out`` is held at
 0, and the 16 chains are stitched at placement.
 
@@ -137,9 +138,12 @@ The two clocks are listed below.
 ----------
 
 Both resets are active low. Each pin passes through a two-flop synchronizer on
-its own domain's clock, so a reset takes effect, and ends, two or three edges
-of that clock after the pin moves. A reset pulse must hold the pin low for at
-least two cycles of the domain's clock. ``test_mode`` bypasses both
+its own domain's clock. The register-port reset takes effect, and ends, two or
+three ``reg_clk`` edges after ``reg_rst_n`` moves. The core reset is taken one
+register later, three or four ``clk`` edges after ``rst_n`` moves, and
+``slot_start`` and both ``*_rfd_ready`` are cleared one edge ahead of it, so
+they are low in every cycle of the core reset. A reset pulse must hold the pin
+low for at least two cycles of the domain's clock. ``test_mode`` bypasses both
 synchronizers.
 
 The table below gives the effect of each reset alone.
@@ -162,10 +166,9 @@ The table below gives the effect of each reset alone.
                        follows the reset (section 6.4).                            completion is discarded.
    ==================  ==========================================================  ===========================================
 
-The core reset takes effect two or three cycles after ``rst_n`` falls. A
-refund accepted in those cycles, or in the first cycle of the reset, is
-discarded with the rest of the queue, like every accepted refund not yet
-applied.
+A refund accepted after ``rst_n`` falls and before the core reset takes
+effect is discarded with the rest of the queue, like every accepted refund not
+yet applied.
 
 A meter whose operation was in flight when a core reset took effect holds the
 result of the operations admitted before some point, in admission order, so
@@ -356,12 +359,18 @@ both bits.
 6.4 Resets and the flush handshake
 ----------------------------------
 
-The register side tracks the core reset through a two-flop synchronizer and
-shows it in ``PORT_STATUS[0]``, which rises and falls up to three ``reg_clk``
-cycles after the core reset does. After every register-port reset, and after
-every core reset that it has seen, the register side runs a flush handshake
-before it forwards another request. It raises a flush request once it sees
-the core out of reset. The core answers only when no register access is
+The core sets a reset flag at every core reset and holds it until the
+register side has seen the flag through its two-flop synchronizer and the
+acknowledge has come back through the core's. ``PORT_STATUS[0]`` shows the
+flag as the register side sees it, so it rises for every core reset, however
+short, up to three ``reg_clk`` cycles after the reset takes effect. The flag
+clears one ``clk`` cycle after the reset ends, or later when the acknowledge
+arrives later, and ``PORT_STATUS[0]`` falls up to three ``reg_clk`` cycles
+after that. Until the acknowledge has fallen again the core executes no
+request and answers one that it sees high as aborted. After every
+register-port reset, and after every core reset, the register side runs a
+flush handshake before it forwards another request. It raises a flush
+request once ``PORT_STATUS[0]`` is 0 again. The core answers only when no register access is
 pending in it or in its pipeline, and the handshake ends when the register
 side sees the answer fall again. A meter command that waits for an operation, for example
 through the restamp pass, holds the flush until it completes.
@@ -384,9 +393,9 @@ The cases at the edges of each reset are these:
 
 * An access forwarded when a core reset takes effect completes with the
   aborted bit and read data 0 and is never replayed. A completion that the
-  core raised before the reset is kept. If the reset pulse is too short for
-  the register side to see, the core finds the request still high after the
-  reset and answers it as aborted without executing it.
+  core raised before the reset is kept. A command raised before or during a
+  core reset therefore either runs before the reset on the data staged before
+  it, or completes with the aborted bit and does not run after the reset.
 * An access raised while the register side still sees the core in reset
   completes with the aborted bit, even just after ``rst_n`` has risen. One
   raised after the register side has seen the core leave reset waits for the
@@ -451,7 +460,7 @@ read 0.
    ======  =============  =====================================================
    Bits    Field          Description
    ======  =============  =====================================================
-   0       core_reset     1 while the register side sees the core in reset
+   0       core_reset     1 from a core reset until its acknowledge (6.4)   
    1       aborted        previous access aborted by a core reset
    2       rejected       previous command rejected
    ======  =============  =====================================================
@@ -740,8 +749,8 @@ command's result.
 9.8 Accesses during and after a reset
 -------------------------------------
 
-While the core is in reset, a core-domain access completes at once with the
-aborted bit and read data 0. During a register-port reset ``reg_ack`` stays
+From a core reset until the register side has acknowledged it, a core-domain
+access completes with the aborted bit and read data 0. During a register-port reset ``reg_ack`` stays
 low and no request is taken, and after it no request is taken until the
 flush handshake ends. An access in the first cycle after either reset ends
 waits for the flush and then completes normally, or, while the register side

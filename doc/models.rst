@@ -313,7 +313,7 @@ the rule is needed. Three of their traces are directed tests.
 6. Decisions for the specification
 ==================================
 
-The models depend on the rules below. Rules 2, 4, 8, 9, 11 and 13 are not yet
+The models depend on the rules below. Rules 2, 4, 11 and 13 are not yet
 stated in the datasheet or the interface specification, or differ from them.
 
 #. While the flush handshake runs, core-domain accesses wait. While the
@@ -326,28 +326,38 @@ stated in the datasheet or the interface specification, or differ from them.
    flush as well also passes (flush_answers_local) and is the safer rule.
 #. A completion is taken only while an access is forwarded, and a flush
    acknowledge only while the flush waits for it. Both are ignored in every
-   other state, because a core reset of one or two cycles within the
-   synchronizer latency after a request falls makes the core answer that
-   request again. The register side forwards only after it has seen
-   ``core_done`` low. Waiting for the flush acknowledge to fall is not needed
+   other state, because after a short core reset the core answers, as
+   aborted, a request whose fall is still in its synchronizer. The register
+   side forwards only after it has seen ``core_done`` low. Waiting for the flush acknowledge to fall is not needed
    for safety, and it is kept to close the handshake.
 #. After its reset the core answers a request that is still high with an
    aborted completion and does not execute it. The architecture plan's rule
    (section 7), to ignore the request until it falls, hangs an access when
-   the reset is too short for the register side to see.
+   the reset is too short for the register side to see. The RTL holds the
+   core in wait-low for longer than the model does: it sets a reset flag at
+   every core reset, shows it in ``PORT_STATUS[0]`` and executes no request
+   until the register side has acknowledged the flag through both
+   synchronizers. The model has no check that an access answered as aborted
+   never runs, nor that the register side sees every core reset. In an RTL
+   whose core leaves wait-low after one edge, a request forwarded just before
+   a short reset ends is still low in the core's synchronizer there, is taken
+   as new afterwards and runs on the staging that the reset cleared, while
+   the register side has answered it as aborted.
 #. The crossing needs the core clock at least twice as fast as the register
-   clock. The block runs it at 10 times. Register traffic in ``test_mode``, where both
-   domains run on ``clk``, is not covered.
+   clock. The block runs it at 10 times. Register traffic in ``test_mode``,
+   where both domains run on ``clk``, is not covered.
 #. A request still high at the first ``reg_clk`` edge after a register-port
    reset is answered at once with the aborted bit and is not forwarded. A
    requester may drop its request in the reset or hold it, and may start a
-   new access in the first cycle after the reset. The RTL narrows this rule
-   to a request that was high at the two edges before the synchronized reset
-   starts and at every edge of that reset. A request that was low in some cycle
-   of the reset is a new access, which waits for the flush and is then served,
-   so an access raised in the first cycle after ``reg_rst_n`` rises is not lost
-   to the synchronizer delay. The model keeps the wider rule and does not check
-   the narrower one.
+   new access in the first cycle after the reset. The RTL raises ``reg_ack``
+   only for a request that is high at the same edge, so a request dropped in
+   the reset gets no acknowledge and leaves the port to the flush. It narrows
+   this rule to a request that was high at the two edges before the
+   synchronized reset starts and at every edge of that reset. A request that
+   was low in some cycle of the reset is a new access, which waits for the
+   flush and is then served, so an access raised in the first cycle after
+   ``reg_rst_n`` rises is not lost to the synchronizer delay. The model keeps
+   the wider rule and does not check the narrower one.
 #. The held request data (address, data, write flag) have no reset and change
    only when a new request is forwarded. The core may take a request whose
    level was still in its synchronizer when ``reg_rst_n`` asserted.
@@ -355,12 +365,13 @@ stated in the datasheet or the interface specification, or differ from them.
    ``core_done`` is high.
 #. ``slot_start`` and ``*_rfd_ready`` must be low in every cycle in which the
    core is in reset. The model clears them from the first stage of the core
-   reset synchronizer. The RTL clears them from the synchronized reset, so
-   they are low from the second cycle of that reset, and a refund accepted in
-   its first cycle is lost with the queue, as the interface specification
-   states in section 3.2.
+   reset synchronizer. The RTL takes the core reset one register after the
+   synchronizer and clears them from its last stage, one cycle ahead of the
+   reset, which is the model's timing relative to the reset without logic on
+   a synchronizer's first stage.
 #. ``bist_mode`` changes only while ``rst_n`` is low and has been sampled low
-   by two edges of ``clk``, and not in the cycle in which ``rst_n`` rises.
+   by two edges of ``clk`` (three in the RTL, whose core reset is one register
+   after the synchronizer), and not in the cycle in which ``rst_n`` rises.
 #. The interface specification's ready rule (queue count plus the ready
    itself at most 63) never overflows the queue, and one entry looser does.
    The first planned rule (at most 62 held after the edge) is also safe

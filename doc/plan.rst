@@ -401,14 +401,17 @@ or may not have been executed, and is never executed twice.
    ===========================  ==============================================================
    Event                        Outcome
    ===========================  ==============================================================
-   core reset, port idle        Core-domain accesses complete at once with the aborted bit
-                                and read data 0 while the core is in reset. The port then
-                                runs the flush handshake before it forwards again.
+   core reset, port idle        Core-domain accesses complete with the aborted bit and read
+                                data 0 from the reset until the register domain has
+                                acknowledged it. The port then runs the flush handshake
+                                before it forwards again.
    core reset, access           The access completes with the aborted bit and is never
-   forwarded                    replayed. After its reset the core ignores a request until
-                                it has seen it low, and answers a request that is still
-                                high with an aborted completion, so a reset pulse too short
-                                for the register domain to see still ends the access.
+   forwarded                    replayed. The core holds a reset flag until the register
+                                domain has acknowledged it, and until then answers every
+                                request that it sees with an aborted completion and
+                                executes none. The register domain therefore sees even a
+                                two-cycle reset, and no command runs on the staging that
+                                the reset cleared.
    register-port reset alone    ``reg_ack`` stays low while the domain is in reset. After
                                 it, the port runs a flush handshake with the core, which
                                 the core answers only when no register access is pending
@@ -416,7 +419,9 @@ or may not have been executed, and is never executed twice.
                                 and its completion is discarded. No request is forwarded
                                 and ``reg_req`` is not taken until the flush ends. A
                                 request held high through the reset is completed with the
-                                aborted bit and not forwarded.
+                                aborted bit and not forwarded. ``reg_ack`` rises only for
+                                a request that is high at the same edge, so a request
+                                dropped as the reset asserts gets no acknowledge.
    ===========================  ==============================================================
 
 The flush handshake is needed because an access forwarded just before a
