@@ -385,7 +385,7 @@ listed below.
    ===========================================  =====================  ===========================================
    register-port reset active                   not taken              not taken, ``reg_ack`` low
    flush handshake running                      waits for the flush    waits for the flush
-   core in reset (``PORT_STATUS[0]`` = 1)       answered               completed at once, aborted, read data 0
+   core reset flag (``PORT_STATUS[0]`` = 1)     answered               completed at once, aborted, read data 0
    otherwise                                    answered               forwarded and executed
    ===========================================  =====================  ===========================================
 
