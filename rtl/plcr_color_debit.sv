@@ -4,6 +4,7 @@
 module plcr_color_debit (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_next,
   input  logic        test_enable,
   input  logic        odd_cycle,
   input  logic [2:0]  kind,
@@ -164,8 +165,9 @@ module plcr_color_debit (
 
   // Decision register
   // Loaded every cycle, with zeros outside a decision, so the pins read zero
-  // handle and color whenever dec_valid is low.
-  assign decision = odd_cycle && descriptor && !rst;
+  // handle and color whenever dec_valid is low. It clears a cycle ahead of
+  // the reset, so no decision leaves in the first cycle of the reset.
+  assign decision = odd_cycle && descriptor && !rst && !rst_next;
 
   always_ff @(posedge clk) begin
     dec_valid  <= decision;

@@ -219,6 +219,7 @@ module plcr_dir #(
   ) u_pipe (
     .clk           (clk),
     .rst           (rst),
+    .rst_next      (rst_next),
     .test_enable   (test_enable),
     .phase         (phase),
     .tick          (tick),

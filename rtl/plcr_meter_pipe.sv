@@ -6,6 +6,7 @@ module plcr_meter_pipe #(
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       rst_next,
   input  logic                       test_enable,
   input  logic [1:0]                 phase,
   input  logic [26:0]                tick,
@@ -451,6 +452,7 @@ module plcr_meter_pipe #(
   plcr_color_debit u_color_debit (
     .clk              (clk),
     .rst              (rst),
+    .rst_next         (rst_next),
     .test_enable      (test_enable),
     .odd_cycle        (odd_cycle),
     .kind             (stage7_kind),
