@@ -355,6 +355,11 @@ module plcr_tb;
   longint last_slot;
   longint epoch;
 
+  // cycle in which rst_n last rose, and the clk edges from a move of rst_n
+  // to the core reset taking effect or ending, found at each release
+  longint rst_rise_cycle;
+  int     core_reset_edges;
+
   // counters: now includes every event, settled only those old enough to be counted
   typedef struct {
     longint cycle;
@@ -1219,6 +1224,7 @@ module plcr_tb;
           first_slot = n;
           last_slot  = n;
           epoch      = n - RESTAMP_CYCLES;
+          core_reset_edges = int'(n - rst_rise_cycle - RESTAMP_CYCLES);
           reset_seen = 1'b0;
           run_state  = ST_RUN;
           if (trace_on) $display("TRACE %0d reset", epoch);
@@ -1299,6 +1305,9 @@ module plcr_tb;
       observe_cycle();
     end
   end
+
+  // the edge that ends this cycle is the first to sample rst_n high
+  always @(posedge rst_n) rst_rise_cycle = cycle;
 
   // ================================================================
   // Register-port assertions
@@ -2127,10 +2136,12 @@ module plcr_tb;
   // ------------------------------------------------------------------
   // A second thread for the reset runs. It stands in for fork/join, which
   // this Verilator build splits into functions that lose the join state.
-  typedef enum int {SIDE_CORE_RESET, SIDE_COUNTER_READ, SIDE_METER_READ} side_job_t;
+  typedef enum int {SIDE_CORE_RESET, SIDE_COUNTER_READ, SIDE_METER_READ, SIDE_REG_RESET_PULSE} side_job_t;
 
   side_job_t   side_job;
   int          side_subscriber;
+  real         side_delay_ns;
+  real         side_width_ns;
   bit          side_busy = 1'b0;
   bit          side_cut;
   logic [31:0] side_value;
@@ -2153,6 +2164,13 @@ module plcr_tb;
       case (side_job)
         SIDE_CORE_RESET: begin
           core_reset_pulse(150, 0.0);
+        end
+        SIDE_REG_RESET_PULSE: begin
+          #(side_delay_ns * 1ns);
+          reg_rst_n = 1'b0;
+          staged_valid = 1'b0;
+          #(side_width_ns * 1ns);
+          reg_rst_n = 1'b1;
         end
         SIDE_COUNTER_READ: begin
           reg_access(1'b0, 12'h100, 32'h0, side_value, side_cut);
@@ -2248,6 +2266,75 @@ module plcr_tb;
     reg_rst_n = 1'b1;
   endtask
 
+  // A read raised at reg_clk edge E0 meets a reset falling fall_ns later and
+  // is dropped after E1. Having seen reg_ack low at E1 and E2, the requester
+  // raises a read of MTR_DATA1 after E2, inside the reset. That read is a new
+  // access, so it waits for the flush and returns its own data, whatever the
+  // port made of the dropped one.
+  task automatic dropped_read_in_reset(logic [11:0] address, real fall_ns, logic [31:0] known);
+    logic [31:0] value;
+    logic [31:0] status;
+    logic        ack_at_first;
+    logic        ack_at_second;
+    logic        reset_at_ack;
+    int          guard;
+    string       name;
+    name = (address == ADDR_ID) ? "ID" : "PORT_STATUS";
+    reg_write(ADDR_MTR_DATA1, known);
+    staged_valid = 1'b0;
+    wait_side_job();
+
+    // E0: the read is raised, and the reset pin falls before E1
+    @(posedge reg_clk);
+    side_delay_ns = fall_ns;
+    side_width_ns = 60.0;
+    start_side_job(SIDE_REG_RESET_PULSE, 0);
+    #(0.05ns);
+    reg_req   = 1'b1;
+    reg_we    = 1'b0;
+    reg_addr  = address;
+    reg_wdata = 32'h0;
+    @(negedge reg_clk);
+    ack_at_first = reg_ack;
+
+    // E1: the read is dropped
+    @(posedge reg_clk);
+    #(0.05ns);
+    reg_req = 1'b0;
+    @(negedge reg_clk);
+    ack_at_second = reg_ack;
+    if (ack_at_first !== 1'b0 || ack_at_second !== 1'b0)
+      fail($sformatf("reg_reset: reg_ack high at the first two edges after a read of %s, before it could be answered", name));
+
+    // E2: the new read, held until reg_ack is sampled high
+    @(posedge reg_clk);
+    #(0.05ns);
+    reg_addr = ADDR_MTR_DATA1;
+    reg_req  = 1'b1;
+    guard    = 0;
+    do begin
+      @(negedge reg_clk);
+      guard++;
+      if (guard > 200) fail("watchdog: read of MTR_DATA1 raised in a register-port reset never acknowledged");
+    end while (reg_ack !== 1'b1);
+    value        = reg_rdata;
+    reset_at_ack = reg_rst_n !== 1'b1;
+    @(posedge reg_clk);
+    #(0.05ns);
+    reg_req = 1'b0;
+    guard   = 0;
+    do begin
+      @(negedge reg_clk);
+      guard++;
+      if (guard > 16) fail("watchdog: reg_ack stayed high after reg_req fell");
+    end while (reg_ack === 1'b1);
+    wait_side_job();
+    reg_read(ADDR_PORT_STATUS, status);
+    if (value !== known || reset_at_ack || status[2:1] !== 2'b00)
+      fail($sformatf("reg_reset: reg_rst_n fell %0.1f ns after a read of %s was raised and that read was dropped; the read of MTR_DATA1 raised two edges later returned 0x%08h%s (then PORT_STATUS 0x%08h), expected 0x%08h after the flush",
+                     fall_ns, name, value, reset_at_ack ? " with reg_rst_n low" : "", status, known));
+  endtask
+
   task automatic test_reg_reset();
     int          quiet;
     int          target;
@@ -2258,6 +2345,7 @@ module plcr_tb;
     bit          cut;
     longint      data_ack;
     int          guard;
+    real         falls[6];
     cycle_limit = 120000;
     power_up();
     standard_setup(4, 16);
@@ -2359,6 +2447,14 @@ module plcr_tb;
     close_read(0, target, word);
     read_meter(0, quiet, word);
     check_port_status(1'b0, 1'b0, "after the meter write");
+
+    // a local read dropped in a register-port reset does not answer the next read
+    falls = '{0.5, 2.5, 4.5, 6.5, 8.5, 9.7};
+    foreach (falls[i]) begin
+      dropped_read_in_reset(ADDR_ID, falls[i], 32'h0002_A000 + 32'(i));
+      dropped_read_in_reset(ADDR_PORT_STATUS, falls[i], 32'h0001_5000 + 32'(i));
+    end
+    $display("reg_reset: reads dropped in a register-port reset at %0d points of their first cycle were not answered", $size(falls));
     wait_cycles(800);
     drain();
     check_all_counters();
@@ -2367,6 +2463,58 @@ module plcr_tb;
   // ================================================================
   // Run: reset_offsets
   // ================================================================
+  // rst_n falls in the middle of cycle f, at each slot phase of f, while the
+  // schedule runs with the refund queues empty, and both directions offer a
+  // refund and a descriptor in cycles f+1 to f+3. slot_start and both
+  // rfd_ready must be low in every cycle of the core reset, the first
+  // included. The reset takes effect as many clk edges after rst_n falls as
+  // it ended after rst_n rose at the last release, which the first
+  // slot_start shows.
+  task automatic first_reset_cycle_outputs();
+    int     subscriber[2];
+    int     edges;
+    longint fall;
+    longint offset;
+    string  taken;
+    for (int d = 0; d < 2; d++) subscriber[d] = pick_subscriber(d, 3);
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_running();
+      edges = core_reset_edges;
+      if (edges < 2 || edges > 4)
+        fail($sformatf("reset_offsets: the core reset ended %0d clk edges after rst_n rose, outside two to four", edges));
+      fall = next_slot(16) + phase;
+      for (int d = 0; d < 2; d++) begin
+        for (int i = 1; i <= 3; i++) begin
+          inject_refund(d, fall + i, subscriber[d], 64, 1'b0);
+          inject_descriptor(d, fall + i, subscriber[d], 64, 0);
+        end
+      end
+      wait_until(fall);
+      rst_n        = 1'b0;
+      staged_valid = 1'b0;
+      taken        = "";
+
+      // cycles f+1 onward, released at f+10
+      while (cycle < fall + 10 + edges) begin
+        @(negedge clk);
+        offset = cycle - fall;
+        if (cycle == fall + 10) rst_n = 1'b1;
+        for (int d = 0; d < 2; d++) begin
+          if (offset <= 3 && rfd_ready_of(d) === 1'b1)
+            taken = {taken, $sformatf(" %s refund in f+%0d", direction_name(d), offset)};
+          if (offset <= 3 && slot_start === 1'b1)
+            taken = {taken, $sformatf(" %s descriptor in f+%0d", direction_name(d), offset)};
+        end
+        if (offset >= edges && (slot_start !== 1'b0 || us_rfd_ready !== 1'b0 || ds_rfd_ready !== 1'b0))
+          fail($sformatf("reset_offsets: slot_start %b us_rfd_ready %b ds_rfd_ready %b in cycle f+%0d, rst_n low since the middle of cycle f (slot phase %0d) and the core reset in effect from f+%0d;%s taken before",
+                         slot_start, us_rfd_ready, ds_rfd_ready, offset, phase, edges, taken));
+      end
+      $display("reset_offsets: rst_n fell in slot phase %0d, core reset from f+%0d, taken before it:%s", phase, edges,
+               (taken == "") ? " nothing" : taken);
+    end
+    wait_running();
+  endtask
+
   task automatic test_reset_offsets();
     int     pools[2][2][$];
     int     current;
@@ -2377,6 +2525,7 @@ module plcr_tb;
     cycle_limit = 120000;
     offsets = '{0.15, 0.35, 0.49, 0.62, 0.85};
     power_up();
+    first_reset_cycle_outputs();
     for (int d = 0; d < 2; d++) for (int p = 1; p <= 3; p++) write_profile(d, p, random_profile());
     for (int d = 0; d < 2; d++) begin
       for (int k = 0; k < 2; k++) begin
@@ -2845,6 +2994,9 @@ module plcr_tb;
     files.push_back("tests/cases/port_status_in_core_reset.case");
     files.push_back("tests/cases/short_core_reset_forward.case");
     files.push_back("tests/cases/short_core_reset_after_ack.case");
+    files.push_back("tests/cases/short_core_reset_meter_write.case");
+    files.push_back("tests/cases/short_core_reset_profile_write.case");
+    files.push_back("tests/cases/short_core_reset_meter_read.case");
     files.push_back("tests/cases/reg_req_held_through_reset.case");
     files.push_back("tests/cases/outputs_in_first_reset_cycle.case");
     files.push_back("tests/cases/bist_mode_with_reset.case");
@@ -3031,22 +3183,19 @@ module plcr_tb;
     return 1'b0;
   endfunction
 
-  // Registered outputs may still show their last value in the first cycle of
-  // the synchronized core reset, two cycles after the pin falls (interface
-  // specification, section 3.2), so that cycle is not held to 0. The windows
-  // of outputs_in_first_reset_cycle.case and bist_mode_with_reset.case start
-  // in that cycle.
-  int case_exempt_used;
-
-  function automatic bit case_exempt(plcr_case_line line, longint t);
+  // A window that holds a reset output at 0 and opens after rst_n falls is
+  // checked from the first cycle of the core reset, that cycle included. The
+  // reset takes effect as many clk edges after the pin falls as it ended
+  // after the pin rose at the last release, and the cycles before it are not
+  // reset cycles. bist_mode_with_reset.case opens its windows two cycles
+  // after the pin.
+  function automatic bit case_before_reset(plcr_case_line line, longint t);
     if (line.words[2] != "0") return 0;
     if (line.words[1] != "slot_start" && line.words[1] != "us_rfd_ready" && line.words[1] != "ds_rfd_ready" &&
         line.words[1] != "us_dec_valid" && line.words[1] != "ds_dec_valid") return 0;
+    if (core_reset_edges < 0) fail($sformatf("%s: core reset latency not known before the window at line %0d", case_label, line.number));
     foreach (case_rst_falls[i]) begin
-      if (t == case_rst_falls[i] + 2) begin
-        if (case_output(line) !== 1'b0) case_exempt_used++;
-        return 1;
-      end
+      if (case_rst_falls[i] <= line.when && t < case_rst_falls[i] + core_reset_edges) return 1;
     end
     return 0;
   endfunction
@@ -3134,25 +3283,6 @@ module plcr_tb;
     return 0;
   endfunction
 
-  // A read that reaches the core after a core reset too short for the port to
-  // see is executed there, and returns the value of its register after the
-  // reset (interface specification, sections 6.4, 7.1 and 7.2): CORE_STATUS
-  // shows the restamp pass, the staging and BIST registers read 0. The
-  // "either" expectations of short_core_reset_forward.case and
-  // short_core_reset_after_ack.case list only the other two outcomes.
-  function automatic bit case_reset_outcome(plcr_case_access access);
-    bit near;
-    near = 1'b0;
-    foreach (case_rst_falls[i]) if (case_rst_falls[i] >= access.req_time - 20 && case_rst_falls[i] <= access.ack_time) near = 1'b1;
-    if (!near || access.write || !access.acked || !access.status_read || access.status[1]) return 0;
-    case (access.address)
-      ADDR_CORE_STATUS: return access.result == ((32'(NUM_BANKS) << 8) | 32'h1);
-      ADDR_BIST_STATUS, ADDR_BIST_FAIL, 12'h010, 12'h011, 12'h012, 12'h013, ADDR_MTR_DATA0, ADDR_MTR_DATA1, ADDR_MTR_DATA2:
-        return access.result == 32'h0;
-      default: return 0;
-    endcase
-  endfunction
-
   function automatic void case_check_access(plcr_case_line line, ref plcr_case_access accesses[$]);
     plcr_case_access access;
     longint          reference;
@@ -3187,7 +3317,7 @@ module plcr_tb;
         if (split < 0) fail($sformatf("%s line %0d: 'either' without 'or'", case_label, line.number));
         // beside "aborted 1", the other outcome is a normal completion
         good = case_outcome(access, line.words, 3, split - 1, line) ||
-               case_outcome(access, line.words, split + 1, line.words.size() - 1, line) || case_reset_outcome(access);
+               case_outcome(access, line.words, split + 1, line.words.size() - 1, line);
         if (line.words[3] == "aborted" && line.words[4] == "1" && !case_outcome(access, line.words, 3, split - 1, line))
           good = good && access.status_read && !access.status[1];
       end
@@ -3334,7 +3464,6 @@ module plcr_tb;
     // an illegal part is counted by the mode pin assertion, not failed
     mode_violation_allowed = illegal;
     mode_violations        = 0;
-    case_exempt_used       = 0;
     case_origin            = cycle;
     current                = null;
     status_phase           = 1'b0;
@@ -3438,7 +3567,7 @@ module plcr_tb;
           if (expects[i].words[5] != "to") fail($sformatf("%s line %0d: expected 'from T1 to T2'", case_label, expects[i].number));
           case_resolve(expects[i], 4, 6);
           if (expects[i].known && t >= expects[i].when && !(expects[i].known_to && t >= expects[i].finish_at) &&
-              !case_exempt(expects[i], t)) begin
+              !case_before_reset(expects[i], t)) begin
             checked[i]++;
             if (case_output(expects[i]) !== (expects[i].words[2] == "1"))
               fail($sformatf("%s line %0d '%s': %s is %b at %0d ns", case_label, expects[i].number, case_text(expects[i]),
@@ -3469,7 +3598,7 @@ module plcr_tb;
     end
 
     if (failed) return;
-    summary = (case_exempt_used > 0) ? $sformatf(" %0d output(s) high in the first cycle of the synchronized reset,", case_exempt_used) : "";
+    summary = "";
     foreach (accesses[i]) begin
       summary = {summary, $sformatf(" %s:", accesses[i].name)};
       if (!accesses[i].acked)
@@ -3963,6 +4092,8 @@ module plcr_tb;
     first_slot     = 0;
     last_slot      = 0;
     epoch          = 0;
+    rst_rise_cycle = 0;
+    core_reset_edges = -1;
     track_position = 1'b0;
     hypothesis_limit = 400;
     latency_min    = 64'h7FFF_FFFF;
