@@ -141,8 +141,8 @@ Both resets are active low. Each pin passes through a two-flop synchronizer on
 its own domain's clock. The register-port reset takes effect, and ends, two or
 three ``reg_clk`` edges after ``reg_rst_n`` moves. The core reset is taken one
 register later, three or four ``clk`` edges after ``rst_n`` moves, and
-``slot_start`` and both ``*_rfd_ready`` are cleared one edge ahead of it, so
-they are low in every cycle of the core reset. A reset pulse must hold the pin
+``slot_start``, ``*_dec_valid`` and ``*_rfd_ready`` are cleared one edge ahead
+of it, so they are low in every cycle of the core reset. A reset pulse must hold the pin
 low for at least two cycles of the domain's clock. ``test_mode`` bypasses both
 synchronizers.
 

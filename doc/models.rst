@@ -366,8 +366,8 @@ stated in the datasheet or the interface specification, or differ from them.
 #. ``slot_start`` and ``*_rfd_ready`` must be low in every cycle in which the
    core is in reset. The model clears them from the first stage of the core
    reset synchronizer. The RTL takes the core reset one register after the
-   synchronizer and clears them from its last stage, one cycle ahead of the
-   reset, which is the model's timing relative to the reset without logic on
+   synchronizer and clears them, and ``*_dec_valid``, from its last stage, one
+   cycle ahead of the reset, which is the model's timing relative to the reset without logic on
    a synchronizer's first stage.
 #. ``bist_mode`` changes only while ``rst_n`` is low and has been sampled low
    by two edges of ``clk`` (three in the RTL, whose core reset is one register
