@@ -355,9 +355,10 @@ module plcr_tb;
   longint last_slot;
   longint epoch;
 
-  // cycle in which rst_n last rose, and the clk edges from a move of rst_n
-  // to the core reset taking effect or ending, found at each release
+  // cycles in which rst_n last rose and fell, and the clk edges from a move
+  // of rst_n to the core reset taking effect or ending, found at each release
   longint rst_rise_cycle;
+  longint rst_fall_cycle;
   int     core_reset_edges;
 
   // counters: now includes every event, settled only those old enough to be counted
@@ -1192,6 +1193,20 @@ module plcr_tb;
                      written));
   endfunction
 
+  // The core reset holds from core_reset_edges after the cycle in which
+  // rst_n fell until as many edges after the cycle in which it rose. The
+  // slot check sees the reset only at the next missing slot_start, up to
+  // three cycles later, so the quiet outputs are also checked from this.
+  function automatic bit core_in_reset(longint n);
+    if (core_reset_edges < 0) return 0;
+
+    // A fall in this cycle may not be recorded yet, because the code that
+    // drives rst_n and this check run on the same falling clk edge.
+    if (rst_n !== 1'b1 && rst_fall_cycle < rst_rise_cycle) return 0;
+    if (n < rst_fall_cycle + core_reset_edges) return 0;
+    return rst_n !== 1'b1 || rst_rise_cycle < rst_fall_cycle || n < rst_rise_cycle + core_reset_edges;
+  endfunction
+
   function automatic void observe_cycle();
     longint  n;
     logic    slot_now;
@@ -1256,14 +1271,16 @@ module plcr_tb;
 
     // assertion: quiet outputs in reset, during the restamp pass and in BIST
     quiet = (run_state == ST_WAIT) || (run_state == ST_BIST) ||
-            (run_state == ST_RESET && outputs_valid && n >= reset_cycle + 4);
+            (run_state == ST_RESET && outputs_valid && n >= reset_cycle + 4) || core_in_reset(n);
     if ((run_state == ST_WAIT || run_state == ST_RUN) && (bist_done !== 1'b0 || bist_fail !== 1'b0))
       fail("bist_done or bist_fail high outside BIST mode");
     if (quiet) begin
       if (slot_now === 1'b1) fail("slot_start high in reset, restamp or BIST");
       for (int d = 0; d < 2; d++) begin
         if (rfd_ready_of(d) === 1'b1) fail($sformatf("%s_rfd_ready high in reset, restamp or BIST", direction_name(d)));
-        if (dec_valid_of(d) === 1'b1) fail($sformatf("%s_dec_valid high in reset, restamp or BIST", direction_name(d)));
+        if (dec_valid_of(d) === 1'b1)
+          fail($sformatf("%s_dec_valid high in reset, restamp or BIST, %0d cycles after rst_n last fell",
+                         direction_name(d), n - rst_fall_cycle));
       end
     end
 
@@ -1306,8 +1323,9 @@ module plcr_tb;
     end
   end
 
-  // the edge that ends this cycle is the first to sample rst_n high
+  // the edge that ends this cycle is the first to sample rst_n high or low
   always @(posedge rst_n) rst_rise_cycle = cycle;
+  always @(negedge rst_n) rst_fall_cycle = cycle;
 
   // ================================================================
   // Register-port assertions
@@ -2515,6 +2533,69 @@ module plcr_tb;
     wait_running();
   endtask
 
+  // rst_n falls in the middle of cycle f, at each slot phase of f, with a
+  // descriptor taken in the slot that holds f and in the three slots before
+  // it, in both directions, so decisions are due in every fourth cycle of
+  // the reset window. Those due before the core reset takes effect are
+  // listed, not required. Both dec_valid must be low in every cycle of the
+  // core reset, the first included, and in the first cycles of the restamp
+  // pass. Exactly one phase puts a decision due in the first reset cycle,
+  // and the bench checks that it did.
+  task automatic first_reset_cycle_decisions();
+    int     subscriber[2];
+    int     edges;
+    int     first_cycle_due[2];
+    longint fall;
+    longint slot;
+    longint offset;
+    string  sent;
+    string  due;
+    for (int d = 0; d < 2; d++) begin
+      subscriber[d]      = pick_subscriber(d, 4);
+      first_cycle_due[d] = 0;
+    end
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_running();
+      for (int d = 0; d < 2; d++) write_full(d, subscriber[d], 1);
+      edges = core_reset_edges;
+      fall  = next_slot(24) + phase;
+      due   = "";
+      for (slot = fall - phase - 12; slot <= fall; slot += 4) begin
+        for (int d = 0; d < 2; d++) begin
+          inject_descriptor(d, slot, subscriber[d], 64, 0);
+          if (slot + LATENCY == fall + edges) first_cycle_due[d]++;
+        end
+        if (slot + LATENCY >= fall + edges) due = {due, $sformatf(" f+%0d", slot + LATENCY - fall)};
+      end
+      wait_until(fall);
+      rst_n        = 1'b0;
+      staged_valid = 1'b0;
+      sent         = "";
+
+      // cycles f+1 onward, released at f+10
+      while (cycle < fall + 10 + edges + LATENCY) begin
+        @(negedge clk);
+        offset = cycle - fall;
+        if (cycle == fall + 10) rst_n = 1'b1;
+        for (int d = 0; d < 2; d++) begin
+          if (offset < edges && dec_valid_of(d) === 1'b1)
+            sent = {sent, $sformatf(" %s in f+%0d", direction_name(d), offset)};
+        end
+        if (offset >= edges && (us_dec_valid !== 1'b0 || ds_dec_valid !== 1'b0))
+          fail($sformatf("reset_offsets: us_dec_valid %b ds_dec_valid %b in cycle f+%0d, rst_n low since the middle of cycle f (slot phase %0d) and the core reset in effect from f+%0d; decisions due in%s, sent before it:%s",
+                         us_dec_valid, ds_dec_valid, offset, phase, edges, due, (sent == "") ? " none" : sent));
+      end
+      $display("reset_offsets: rst_n fell in slot phase %0d, core reset from f+%0d, decisions due in%s withheld, sent before it:%s",
+               phase, edges, due, (sent == "") ? " none" : sent);
+    end
+    for (int d = 0; d < 2; d++) begin
+      if (first_cycle_due[d] != 1)
+        fail($sformatf("reset_offsets: bench put a %s decision due in the first reset cycle at %0d phases, expected one",
+                       direction_name(d), first_cycle_due[d]));
+    end
+    wait_running();
+  endtask
+
   task automatic test_reset_offsets();
     int     pools[2][2][$];
     int     current;
@@ -2527,6 +2608,7 @@ module plcr_tb;
     power_up();
     first_reset_cycle_outputs();
     for (int d = 0; d < 2; d++) for (int p = 1; p <= 3; p++) write_profile(d, p, random_profile());
+    first_reset_cycle_decisions();
     for (int d = 0; d < 2; d++) begin
       for (int k = 0; k < 2; k++) begin
         for (int i = 0; i < 8; i++) begin
@@ -4093,6 +4175,7 @@ module plcr_tb;
     last_slot      = 0;
     epoch          = 0;
     rst_rise_cycle = 0;
+    rst_fall_cycle = 0;
     core_reset_edges = -1;
     track_position = 1'b0;
     hypothesis_limit = 400;
