@@ -2,9 +2,9 @@
 .. function.rst  Testbench, coverage and mutant record
 .. ------------------------------------------------------------------
 
-==============================
+===============================
 Testbench, coverage and mutants
-==============================
+===============================
 
 1. Runs
 =======
@@ -30,6 +30,49 @@ The workload trace (``+test=workload +trace``) was also checked against the
 Python reference model with ``scripts/check_trace.py``. It passed with 5,320
 decisions and 5,448 refunds, and the same checker fails a trace with one
 colour flipped.
+
+1.1 Reset-edge tests
+--------------------
+
+The tests below check the register crossing and the transfer outputs at the
+edges of a reset. Each was run on the RTL of commit ``c9eb250`` (for the
+decision test, ``69c5fc1``), where it fails, and passes on the RTL of commit
+``61a04f6`` with the bench of commit ``c7b6d5c``.
+
+.. table:: Reset-edge tests
+
+   ==================================  ==================  ==================================================
+   Test                                Run                 First failing line on the older RTL
+   ==================================  ==================  ==================================================
+   ``short_core_reset_meter_write``    ``model_cases``     ``k=0 line 52 'expect D0 either data 1000 or data
+                                                           3000' failed: D0 acknowledged, data 0x00000000``
+   ``short_core_reset_profile_write``  ``model_cases``     ``k=0 line 45 'expect Q0 either data 0x2100ABCD or
+                                                           data 0x67001234' failed: ... data 0x00000000``
+   ``short_core_reset_meter_read``     ``model_cases``     ``k=0 line 41 'expect D0 data 0' failed: D0
+                                                           acknowledged, data 0x00000bb8``
+   ``dropped_read_in_reset``           ``reg_reset``       ``the read of MTR_DATA1 raised two edges later
+                                                           returned 0x504c4352 ...``
+   ``first_reset_cycle_outputs``       ``reset_offsets``   ``slot_start 0 us_rfd_ready 1 ds_rfd_ready 1 in
+                                                           cycle f+2 ... core reset in effect from f+2``
+   ``first_reset_cycle_decisions``     ``reset_offsets``   ``us_dec_valid 1 ds_dec_valid 1 in cycle f+3 ...
+                                                           core reset in effect from f+3``
+   ``outputs_in_first_reset_cycle``    ``model_cases``     ``p=0 line 34 'expect us_rfd_ready 0 ...':
+                                                           us_rfd_ready is 1 at 4240 ns``
+   ==================================  ==================  ==================================================
+
+The three short-reset cases raise a command at a ``reg_clk`` edge and pulse
+``rst_n`` low for 2 ns at nine offsets from 0.4 ns before that edge to 7.6 ns
+after it. The command must complete with the aborted bit within 16
+``reg_clk`` cycles and must not run after the reset, and the next access must
+be answered within 40. On ``c9eb250`` every offset up to 7.6 ns failed.
+``dropped_read_in_reset`` drops a read of ``ID`` or ``PORT_STATUS`` as
+``reg_rst_n`` falls at six points of the cycle (12 runs, all failed on
+``c9eb250``). The quiet-output check of every run now starts at the first
+cycle of a core reset, measured from the ``rst_n`` fall, so the bench no
+longer exempts that cycle. ``case_reset_outcome`` no longer accepts a read
+that ran after a core reset that the register side did not see, so
+``short_core_reset_forward`` and ``short_core_reset_after_ack`` also fail on
+``c9eb250``.
 
 2. Coverage
 ===========
@@ -61,6 +104,20 @@ the difference is load and not the bench. Each change adds to an existing run
 and no run was added. Measured one at a time on the mutant build,
 ``idle_wrap`` grew from 7.3 s to 7.9 s, and ``cases`` and ``model_cases``
 grew by 8 and 9 µs of simulated time (112 to 120 µs, 692 to 701 µs).
+
+On the RTL of commit ``61a04f6`` (the mended reset edges) the draw changes
+with the RTL text. ``signoff run --only bench,coverage,mutants -j 4`` with
+the bench of commit ``c7b6d5c`` reported the same rates and the same three
+survivors (0, 3 and 9), none in the mended logic, and mutants drawn in the
+reset synchronizer, the reset flag's synchronizer, ``slot_start`` and
+``rfd_ready`` were caught. The twelve runs now take about 44 s of
+simulation, and sign-off notes that over 40 s makes gatesim and mutants
+slow.
+
+.. code-block:: text
+
+   90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+   100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
 
 3.1 Caught survivors
 --------------------
@@ -174,3 +231,16 @@ counter read while traffic runs. The points below are known and not covered.
   cycle, which the pins do not show.
 * Other counter reads during traffic are checked against a range, and exact
   values only after traffic has drained.
+* An access aborted by a core reset is accepted only if it was raised up to
+  40 ns after ``rst_n`` rises. After a short reset ``PORT_STATUS[0]`` can
+  stay high somewhat longer, so a later abort would be flagged. No case
+  raises one there.
+* Decisions due in the two cycles before the core reset takes effect are
+  allowed to go missing, since the specification abandons operations in
+  flight without naming those cycles.
+* The reset-edge tests sample ``rst_n`` at one point of the cycle in the RTL
+  simulation, and are not run on a netlist.
+* ``reg_ack`` is checked low only from the fourth cycle of a register-port
+  reset. It keeps its value through the first cycle of the synchronized
+  reset, because it is registered with that reset as its synchronous reset,
+  and the interface specification (3.2) gives it as 0 in the reset.
