@@ -72,7 +72,7 @@ reason = "asynchronous reset pins, each into its own two-stage synchronizer in u
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg_port.fwd_req", "u_reg_port.flush_req", "u_reg_core.core_done", "u_reg_core.flush_ack", "u_reg_core.reset_flag", "u_reg_port.u_core_reset_sync.stage2"]
+from   = ["u_reg_port.fwd_req", "u_reg_port.flush_req", "u_reg_core.core_done", "u_reg_core.flush_ack", "u_reg_core.reset_flag", "u_reg_port.u_core_reset_sync.q"]
 reason = "register-port request and completion flags, the core reset flag and its acknowledge, each through a two-stage synchronizer"
 
 [[crossing]]
