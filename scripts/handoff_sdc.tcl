@@ -36,6 +36,21 @@ write_sdc -no_timestamp $output.body
 set handle [open $output.body]
 set body [read $handle]
 close $handle
+
+# Library-cell derates are written in hash order, one set for each loaded
+# corner, so each run of them is sorted to keep the view the same between
+# sessions on one database.
+set lines {}
+set derates {}
+foreach line [split $body \n] {
+  if {[string match {set_timing_derate *get_lib_cells*} $line]} {
+    lappend derates $line
+    continue
+  }
+  lappend lines {*}[lsort $derates] $line
+  set derates {}
+}
+set body [join [concat $lines [lsort $derates]] \n]
 if {[regexp {(at_mean_arrival|mean_clock_arrival|source )} $body -> word]} {
   error "the written constraints still hold '$word'"
 }
