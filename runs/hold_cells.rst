@@ -410,3 +410,67 @@ Run 21, the clean build of the release commit ``e24fea3`` (runs/README.rst,
 3.35), rebuilt run 20's final database exactly (the same MD5), so the
 tables of section 7 hold for run 21 as well. ``make hold-cells`` was not
 run again on run 21.
+
+9. Hold cells of run 23
+=======================
+
+Run 23 built the mended RTL of commit ``61a04f6`` from a clean clone
+(runs/README.rst, 3.36). The cells are those of its final database, traced
+with sign-off's extraction at FF by ``make hold-cells HOLD_RUN="run 23"``
+with ``FLOW_RESULTS``, ``FINAL_RESULTS`` and ``HOLD_SPEF`` pointed at that
+clone's build folder.
+
+    Hold cells of run 23 by the endpoint that they serve (2393 cells, 241.3 um2).
+    Path figures are means over the worst hold path through each cell: shift mode for
+    scan links and chain heads, func mode for the rest.
+
+    ====================================  =====  ========  ======  ========  ======  ========  =====  =================  =============  ===========  =============  ==============
+    Class                                 Cells  Area um2  by cts  by shift  by grt  by later  on QN  capture-launch ps  clock-to-Q ps  lib hold ps  hold cells ps  worst slack ps
+    ====================================  =====  ========  ======  ========  ======  ========  =====  =================  =============  ===========  =============  ==============
+    Scan link, SI pins only               327    33.4      3       324       0       0         325    63.8               67.4           4.9          40.9           32.6
+    Scan link, SI and functional loads    14     1.4       0       14        0       0         11     92.9               60.8           4.2          78.6           50.9
+    Chain head (scan_in to the first SI)  3      0.3       0       3         0       0         0      -                  -              -2.8         220.0          148.6
+    Register to register (D or logic)     1523   153.0     1305    135       83      0         1214   45.9               51.8           14.9         47.9           23.1
+    SRAM input pins                       26     2.6       24      0         2       0         0      25.6               52.1           50.0         84.7           43.5
+    Input ports to registers              500    50.6      331     155       14      0         0      -                  -              -2.7         114.8          36.1
+    All                                   2393   241.3     1663    631       99      0         1550
+    ====================================  =====  ========  ======  ========  ======  ========  =====  =================  =============  ===========  =============  ==============
+
+    Hold cells of run 23 by what each drives directly.
+
+    =========================  =====
+    Drives                     Cells
+    =========================  =====
+    other logic                1499
+    SI pins only               326
+    D pins only                297
+    another hold cell          236
+    SRAM pins only             26
+    an SI pin and other loads  9
+    =========================  =====
+
+    Hold cells of run 23 whose output net feeds an SI pin and other loads: 11.
+
+    ========  ============  =====  ==============================================  =========================================  ========
+    Cell      Drives        Step   Worst hold path from                            to                                         slack ps
+    ========  ============  =====  ==============================================  =========================================  ========
+    hold7067  SI:1,hold:1   shift  u_reg_core.core_rdata[19]$_SDFF_PP0_/QN         u_reg_port.reg_rdata[19]$_SDFF_PP0_/D      80.50
+    hold7085  SI:1,hold:1   shift  u_reg_core.core_rdata[22]$_SDFF_PP0_/QN         u_reg_port.reg_rdata[22]$_SDFF_PP0_/D      78.07
+    hold7093  SI:1,logic:1  shift  u_reg_core.core_rdata[4]$_SDFF_PP0_/QN          u_reg_port.reg_rdata[4]$_SDFF_PP0_/D       54.52
+    hold7219  SI:1,logic:1  shift  u_reg_port.request_history[1]$_DFF_P_/QN        u_reg_port.request_history[0]$_DFF_P_/SI   51.00
+    hold7234  SI:1,logic:1  shift  u_reg_port.flush_pending$_SDFF_PP1_/QN          u_reg_port.state[1]$_DFF_P_/SI             59.10
+    hold7275  SI:1,logic:1  shift  u_reg_port.state[1]$_DFF_P_/QN                  u_reg_port.flush_req$_SDFFE_PP0P_/SI       61.91
+    hold7277  SI:1,logic:1  shift  u_reg_port.flush_req$_SDFFE_PP0P_/QN            u_reg_port.flush_answered$_SDFFE_PP0P_/SI  52.20
+    hold7291  SI:1,logic:1  shift  u_reset.u_reg_sync.stage1$_DFF_P_/QN            u_reset.u_reg_sync.domain_rst$_DFF_P_/SI   54.26
+    hold7293  SI:1,logic:1  shift  u_reg_port.u_core_reset_sync.stage1$_DFF_P_/QN  u_reg_port.u_core_reset_sync.q$_DFF_P_/SI  50.94
+    hold7295  SI:1,logic:1  shift  u_reg_port.u_done_sync.stage1$_DFF_P_/QN        u_reg_port.u_done_sync.q$_DFF_P_/SI        51.06
+    hold7345  SI:1,logic:1  shift  u_reg_port.request_history[0]$_DFF_P_/QN        u_reg_port.reset_seen$_DFF_P_/SI           57.91
+    ========  ============  =====  ==============================================  =========================================  ========
+
+Run 23 took 2,393 cells against 2,150 in run 20, 243 more, of which 115
+are on input ports (500 against 385) and 91 between registers. The layout
+is new, so the repairs met other wires and another tree, and the extra
+reset stage and flag add four flops to the core domain. Eleven cells sit
+on a net that feeds an SI pin and other loads, all from the shift step on
+the register-port domain and its synchronizers, each with more than 50 ps
+of hold slack at FF in its mode.

@@ -177,10 +177,12 @@ checks `lef` and `liberty` read those two back (runs/own_checks.rst).
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit `a67d49a` (the restructured refill stages);
-nothing under `rtl/` has changed since. A later RTL change needs a reason
-from a report, a review or a failing test, named in its commit and in
-`runs/`. The outline follows from the first synthesis at NUM_BANKS = 8
+The RTL was frozen at commit `a67d49a` (the restructured refill stages).
+It changed after freeze only for four faults at the edges of a reset, at
+commits `69c5fc1` and `61a04f6`, each named there with the bench test that
+fails on the older RTL (runs/function.rst, 1.1, and runs/README.rst, 3.36).
+A later RTL change needs a reason from a report, a review or a failing
+test, named in its commit and in `runs/`. The outline follows from the first synthesis at NUM_BANKS = 8
 (runs/README.rst, 3.2): 3,139 µm² of cells, 303 µm² for the scan swap,
 154 µm² of taps and 14,513 µm² of SRAMs come to 18,109 µm², which at 53%
 asks for 34,168 µm²; the bank rows set the width. The core is 262.44 ×
@@ -231,7 +233,7 @@ rules. Items still open are listed in `signoff/pending`.
 | Target | Does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages in build/flow (`cts` includes the shift-mode hold step) |
-| `make eco` | the routed timing ECO on base's database (flow/eco.tcl, flow/eco_shift.tcl), variant `eco`; not routed to the end yet, and not part of `make signoff` |
+| `make eco` | the routed timing ECO on base's database (flow/eco.tcl, flow/eco_shift.tcl), variant `eco`; last run at commit `a903eab` on run 14's database, not routed to the end, and not part of `make signoff` or CI |
 | `make vt-swap` | slew repair on the routed database by SLVT swaps of the same footprint (flow/eco_vt.tcl), variant `vtswap`, the final database |
 | `make signoff` | the flow to GDS, the SLVT swaps, the full `signoff run`, the scan chain order, the hand-off views, the BIST and scan runs and the own checks |
 | `make handoff` | hand-off views in build/handoff |
