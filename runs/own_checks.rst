@@ -70,7 +70,45 @@ the project's own model, and the SRAMs are the project's overwrite models.
 2. Results
 ==========
 
-The checks ran on the final database of run 21 (``vtswap/6_final.odb``
+The checks ran on run 23's final database (``vtswap/6_final.odb`` and
+``6_final.v``, the mended reset edges of commit ``61a04f6``) at the end of
+run 24's ``make signoff`` (runs/README.rst, 3.36), with sign-off's
+extracted SS SPEF of that run. Release 1.3 rests on it. Every check passed
+but the RTL leg of ``reset_x``, which Icarus does not compile
+(``rtl/plcr_reg_core.sv:232: error: This assignment requires an explicit
+cast.``, a conditional operator between two enumerated states); the
+netlist legs passed.
+
+===========  ================================================================
+Key          Run 24, run 23's final database
+===========  ================================================================
+scan_shift   PASS: 16 chains of 268 to 269 flops, all 4,289 scan flops
+             shifted, chain 0 inverting, chain order file in agreement for
+             all 16 chains
+reset_x      MISS: RTL does not compile in Icarus; PASS: 9 control outputs
+             known in all 415 samples, synthesized and laid-out netlists,
+             func and bist modes
+macro_slack  PASS: 372.2 ps to SRAM inputs, 205.9 ps from read data,
+             extracted wires (estimate)
+slvt_share   PASS: 1,726 of 28,538 cells, 6.0%
+ir_bist      PASS: 44.4 mW, VDD 12.50 mV (1.79%), VSS 13.10 mV (1.87%)
+             (estimate)
+outline      PASS: core as CORE_AREA, 262.44 x 131.22 um, aspect 2.00,
+             starting utilization 53.4%
+port_skew    PASS: a record, core-clock port registers 281.3 to 318.9 ps
+             at SS (mean 303.5, spread 37.6 ps)
+lef          PASS: 7 items, 308 signal pins on M4 (187) and M5 (121), 25
+             M7 shapes each for VDD and VSS
+liberty      PASS: 9 items, 211 setup, 209 hold and 76 clock-to-output
+             arcs at each corner, FF 1.58 to 1.84 times faster
+===========  ================================================================
+
+Sign-off's port-skew item, which measures the core-clock port registers
+against the mean arrival of all registers, passed at 30.3 ps at SS. The
+latest port register is on the upstream descriptors (318.9 ps) and the
+earliest on the BIST status (281.3 ps).
+
+The same checks on the final database of run 21 (``vtswap/6_final.odb``
 and ``6_final.v``), the build of commit ``e24fea3`` on which release 1.2
 rests, at the end of its ``make signoff`` (runs/README.rst, 3.35), with
 sign-off's extracted SS SPEF of that run. Every check passed. Run 20
