@@ -15,7 +15,7 @@ integration.
 
 ## Status
 
-Release 1.3 is the last signed-off state (section
+Release 1.3 (commit `7dc9b9e`) is the last signed-off state (section
 Releases). Its layout is run 23's: `make signoff SIGNOFF_ARGS=--record` on
 8 threads in a clean clone of commit `61a04f6`, the RTL with the mended
 reset edges (section Reset edges), built from RTL to GDS. Run 23's own
@@ -166,7 +166,7 @@ less), with 947 instances against 1,075; it is reported, not a target.
 
 ## Releases
 
-Release 1.3 rests on run 23's layout (commit `61a04f6`,
+Release 1.3 (commit `7dc9b9e`) rests on run 23's layout (commit `61a04f6`,
 the mended reset edges), signed off by run 24 (commit `59240ca`) with the
 hand-off views committed in `handoff/`. After run 24's `make signoff`,
 `signoff run signoff/plcr.toml --release -j 6` in the same clone, on the
