@@ -228,8 +228,10 @@ module plcr_reg_core #(
         end
       end
       DONE: begin
-        if (~fwd_req_sync) begin
-          state_next = reset_pending ? WAIT_LOW : IDLE;
+        if (~fwd_req_sync & reset_pending) begin
+          state_next = WAIT_LOW;
+        end else if (~fwd_req_sync) begin
+          state_next = IDLE;
         end
       end
       default: begin

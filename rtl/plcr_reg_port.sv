@@ -50,6 +50,7 @@ module plcr_reg_port (
   logic        core_reset_sync;
   logic        is_local;
   logic        stale_request;
+  logic        request_taken;
   logic        reset_seen;
   logic [1:0]  request_history;
   logic        local_status;
@@ -239,17 +240,21 @@ module plcr_reg_port (
     end
   end
 
-  // Request held high through the whole reset. The synchronized reset starts
-  // two or three edges after the pin falls, so the two cycles before it count
-  // too; a request that fell while the pin was low is a new access.
+  // Request of the access that the reset interrupted: high at the edge before
+  // the synchronized reset and at every edge of it, and either high at the
+  // edge before that too or already taken by this port (LOCAL or FORWARD),
+  // since the port keeps taking requests until the synchronized reset acts,
+  // two or three edges after the pin falls. Any other request is new.
   always_ff @(posedge clk) begin
     reset_seen      <= rst;
     request_history <= {request_history[0], reg_req};
   end
 
+  assign request_taken = (state == LOCAL) | (state == FORWARD);
+
   always_ff @(posedge clk) begin
     if (rst & ~reset_seen) begin
-      stale_request <= reg_req & (&request_history);
+      stale_request <= reg_req & request_history[0] & (request_history[1] | request_taken);
     end else if (rst) begin
       stale_request <= stale_request & reg_req;
     end else if (~reg_req | reg_ack) begin
