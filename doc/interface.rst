@@ -161,9 +161,10 @@ The table below gives the effect of each reset alone.
                        ``slot_start``, ``*_dec_valid`` and ``*_rfd_ready`` are
                        low. Meter banks and profile RAMs keep their contents.
                        A restamp pass follows the reset (section 3.3).
-   ``reg_rst_n``       ``reg_ack`` and ``reg_rdata`` are 0, ``PORT_STATUS[2:1]``   Traffic continues. A register access pending
-                       is cleared and no request is taken. A flush handshake       in the core completes there and its
-                       follows the reset (section 6.4).                            completion is discarded.
+   ``reg_rst_n``       ``reg_ack`` and ``reg_rdata`` are 0 from the second cycle   Traffic continues. A register access pending
+                       of the reset, ``PORT_STATUS[2:1]`` is cleared and no        in the core completes there and its
+                       request is taken. A flush handshake follows the reset       completion is discarded.
+                       (section 6.4).
    ==================  ==========================================================  ===========================================
 
 A refund accepted after ``rst_n`` falls and before the core reset takes
@@ -380,14 +381,15 @@ listed below.
 
 .. table:: Access outcome by state
 
-   ===========================================  =====================  ===========================================
+   ===========================================  =====================  ===================================================
    State seen by the register side              ``ID``, status         Core-domain address
-   ===========================================  =====================  ===========================================
-   register-port reset active                   not taken              not taken, ``reg_ack`` low
+   ===========================================  =====================  ===================================================
+   register-port reset active                   not taken              not taken, ``reg_ack`` 0 from the second cycle of
+                                                                       the reset
    flush handshake running                      waits for the flush    waits for the flush
    core reset flag (``PORT_STATUS[0]`` = 1)     answered               completed at once, aborted, read data 0
    otherwise                                    answered               forwarded and executed
-   ===========================================  =====================  ===========================================
+   ===========================================  =====================  ===================================================
 
 The cases at the edges of each reset are these:
 
@@ -402,13 +404,17 @@ The cases at the edges of each reset are these:
   flush and then completes normally.
 * An access raised in the first ``reg_clk`` cycle after a register-port reset
   ends waits for the flush and then completes normally.
-* A request that stays high from before ``reg_rst_n`` falls until the reset
-  ends belongs to the access that the reset interrupted. It completes at once
-  with the aborted bit and is not forwarded. A request that was low in some
-  cycle while ``reg_rst_n`` was low, other than the first, is a new access,
-  which waits for the flush and then completes normally. One raised at the
-  first ``reg_clk`` edge after the fall either completes with the aborted bit
-  without being forwarded, or is a new access.
+* The register side takes requests until the synchronized reset takes
+  effect, two or three ``reg_clk`` edges after ``reg_rst_n`` falls. A request
+  that is high at the edge before the synchronized reset and at every edge of
+  it belongs to the access that the reset interrupted if the register side
+  had already taken it or if it was high at the edge before that as well. It
+  completes at once with the aborted bit and is not forwarded again, so it
+  runs at most once. A request raised before the fall, or in the first
+  ``reg_clk`` cycle after it, and held until the reset ends is such a
+  request. Every other request is a new access, which waits for the flush and
+  then completes normally; among them is every request that is low at the
+  third ``reg_clk`` edge after the fall or at a later edge of the reset.
 * A register-port reset alone leaves an access pending in the core to finish
   there. Its completion is discarded, and the flush keeps it from answering
   the next access.
@@ -460,7 +466,8 @@ read 0.
    ======  =============  =====================================================
    Bits    Field          Description
    ======  =============  =====================================================
-   0       core_reset     1 from a core reset until its acknowledge (6.4)   
+   0       core_reset     1 while the register side sees the core reset flag
+                          (6.4)
    1       aborted        previous access aborted by a core reset
    2       rejected       previous command rejected
    ======  =============  =====================================================
@@ -749,10 +756,10 @@ command's result.
 9.8 Accesses during and after a reset
 -------------------------------------
 
-From a core reset until the register side has acknowledged it, a core-domain
-access completes with the aborted bit and read data 0. During a register-port reset ``reg_ack`` stays
-low and no request is taken, and after it no request is taken until the
-flush handshake ends. An access in the first cycle after either reset ends
+From a core reset until ``PORT_STATUS[0]`` is 0 again, a core-domain access
+completes with the aborted bit and read data 0. During a register-port reset
+no request is taken and ``reg_ack`` is 0 from the second cycle of the reset,
+and after it no request is taken until the flush handshake ends. An access in the first cycle after either reset ends
 waits for the flush and then completes normally, or, while the register side
 still sees the core in reset, completes with the aborted bit. Section 6.4
 gives every case.

@@ -352,11 +352,14 @@ stated in the datasheet or the interface specification, or differ from them.
    new access in the first cycle after the reset. The RTL raises ``reg_ack``
    only for a request that is high at the same edge, so a request dropped in
    the reset gets no acknowledge and leaves the port to the flush. It narrows
-   this rule to a request that was high at the two edges before the
-   synchronized reset starts and at every edge of that reset. A request that
-   was low in some cycle of the reset is a new access, which waits for the
-   flush and is then served, so an access raised in the first cycle after
-   ``reg_rst_n`` rises is not lost to the synchronizer delay. The model keeps
+   this rule to a request that is high at the edge before the synchronized
+   reset starts and at every edge of that reset, and that was high at the
+   edge before that as well or that the port had already taken. The port
+   takes requests until the synchronized reset acts, so a request first taken
+   at the last edge before it has been forwarded and may have run. A request
+   that is low at some edge of the synchronized reset is a new access, which
+   waits for the flush and is then served, so an access raised in the first
+   cycle after ``reg_rst_n`` rises is not lost to the synchronizer delay. The model keeps
    the wider rule and does not check the narrower one.
 #. The held request data (address, data, write flag) have no reset and change
    only when a new request is forwarded. The core may take a request whose

@@ -402,24 +402,29 @@ or may not have been executed, and is never executed twice.
    Event                        Outcome
    ===========================  ==============================================================
    core reset, port idle        Core-domain accesses complete with the aborted bit and read
-                                data 0 from the reset until the register domain has
-                                acknowledged it. The port then runs the flush handshake
-                                before it forwards again.
+                                data 0 from the reset until ``PORT_STATUS[0]`` is 0 again.
+                                The port then runs the flush handshake before it forwards
+                                again.
    core reset, access           The access completes with the aborted bit and is never
    forwarded                    replayed. The core holds a reset flag until the register
-                                domain has acknowledged it, and until then answers every
-                                request that it sees with an aborted completion and
+                                domain has acknowledged it, and until the acknowledge has
+                                fallen again answers every request that it sees with an
+                                aborted completion and
                                 executes none. The register domain therefore sees even a
                                 two-cycle reset, and no command runs on the staging that
                                 the reset cleared.
-   register-port reset alone    ``reg_ack`` stays low while the domain is in reset. After
+   register-port reset alone    ``reg_ack`` and ``reg_rdata`` are 0 from the second cycle of
+                                the reset. After
                                 it, the port runs a flush handshake with the core, which
                                 the core answers only when no register access is pending
                                 or in its pipeline. The old access completes in the core
                                 and its completion is discarded. No request is forwarded
                                 and ``reg_req`` is not taken until the flush ends. A
-                                request held high through the reset is completed with the
-                                aborted bit and not forwarded. ``reg_ack`` rises only for
+                                request that the port took before the synchronized reset
+                                acted, or that was high at the two edges before it, and
+                                that stays high through the reset completes with the
+                                aborted bit and is not forwarded again, so it runs at most
+                                once. ``reg_ack`` rises only for
                                 a request that is high at the same edge, so a request
                                 dropped as the reset asserts gets no acknowledge.
    ===========================  ==============================================================

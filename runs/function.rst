@@ -240,7 +240,7 @@ counter read while traffic runs. The points below are known and not covered.
   flight without naming those cycles.
 * The reset-edge tests sample ``rst_n`` at one point of the cycle in the RTL
   simulation, and are not run on a netlist.
-* ``reg_ack`` is checked low only from the fourth cycle of a register-port
-  reset. It keeps its value through the first cycle of the synchronized
-  reset, because it is registered with that reset as its synchronous reset,
-  and the interface specification (3.2) gives it as 0 in the reset.
+* ``reg_ack`` is checked 0 only from the fourth ``reg_clk`` cycle after
+  ``reg_rst_n`` falls. The interface specification (3.2) gives it as 0 from
+  the second cycle of the reset, which is the third cycle after the fall at
+  the two-edge synchronizer latency.
