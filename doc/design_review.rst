@@ -191,10 +191,13 @@ that covers it.
        6,000 bytes of traffic, over-crediting the meter.
      - high
      - A request that stays high from before ``reg_rst_n`` falls until the
-       reset ends completes at once with the aborted bit and is not
-       forwarded. One that was low during the reset is a new access.
-     - testbench run ``model_cases`` (case
-       ``reg_req_held_through_reset``), Murphi model
+       reset ends, or that the port took before the synchronized reset
+       acted and that stays high through it, completes at once with the
+       aborted bit and is not forwarded again. One that was low at an edge
+       of the reset is a new access.
+     - testbench run ``model_cases`` (cases
+       ``reg_req_held_through_reset`` and ``reg_reset_request_taken``),
+       Murphi model
        ``model/murphi/plcr_messages.m`` (run ``held_request_taken`` fails)
    * - 20. A meter or profile access in BIST mode never ends
      - In BIST mode a meter read is forwarded, but no pipeline operation

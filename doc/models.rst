@@ -356,7 +356,8 @@ stated in the datasheet or the interface specification, or differ from them.
    reset starts and at every edge of that reset, and that was high at the
    edge before that as well or that the port had already taken. The port
    takes requests until the synchronized reset acts, so a request first taken
-   at the last edge before it has been forwarded and may have run. A request
+   at the last edge before it has been forwarded and may have run
+   (reg_reset_request_taken.case). A request
    that is low at some edge of the synchronized reset is a new access, which
    waits for the flush and is then served, so an access raised in the first
    cycle after ``reg_rst_n`` rises is not lost to the synchronizer delay. The model keeps

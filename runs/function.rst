@@ -37,7 +37,8 @@ colour flipped.
 The tests below check the register crossing and the transfer outputs at the
 edges of a reset. Each was run on the RTL of commit ``c9eb250`` (for the
 decision test, ``69c5fc1``), where it fails, and passes on the RTL of commit
-``61a04f6`` with the bench of commit ``c7b6d5c``.
+``61a04f6`` with the bench of commit ``c7b6d5c``. ``reg_reset_request_taken``
+fails on the RTL of commit ``db24e35`` and passes on that of ``f331c6c``.
 
 .. table:: Reset-edge tests
 
@@ -58,6 +59,8 @@ decision test, ``69c5fc1``), where it fails, and passes on the RTL of commit
                                                            core reset in effect from f+3``
    ``outputs_in_first_reset_cycle``    ``model_cases``     ``p=0 line 34 'expect us_rfd_ready 0 ...':
                                                            us_rfd_ready is 1 at 4240 ns``
+   ``reg_reset_request_taken``         ``model_cases``     ``k=0 line 67 'expect G either data 195 or data
+                                                           0' failed: G acknowledged, data 0x000000e9``
    ==================================  ==================  ==================================================
 
 The three short-reset cases raise a command at a ``reg_clk`` edge and pulse
@@ -72,7 +75,11 @@ cycle of a core reset, measured from the ``rst_n`` fall, so the bench no
 longer exempts that cycle. ``case_reset_outcome`` no longer accepts a read
 that ran after a core reset that the register side did not see, so
 ``short_core_reset_forward`` and ``short_core_reset_after_ack`` also fail on
-``c9eb250``.
+``c9eb250``. ``reg_reset_request_taken`` lets ``reg_rst_n`` fall at ten points
+of the cycle before the edge at which the port first samples a meter write,
+and counts the green decisions that the written tokens pay for: on
+``db24e35`` each point gave 233 (0xe9) where one execution gives 195, and the
+access completed without the aborted bit.
 
 2. Coverage
 ===========
@@ -240,6 +247,13 @@ counter read while traffic runs. The points below are known and not covered.
   flight without naming those cycles.
 * The reset-edge tests sample ``rst_n`` at one point of the cycle in the RTL
   simulation, and are not run on a netlist.
+* ``reg_reset_request_taken`` runs only the two-edge latency of the
+  register-port reset synchronizer, which is the only one the RTL simulation
+  gives. Its expectations accept 0 greens and 0 tokens as the outcome of an
+  aborted write that never ran, independently of the aborted bit, so a write
+  that was lost while its access completed normally would pass it. The
+  meter read alone cannot see a second execution, since the bucket is dry
+  either way; the green count does.
 * ``reg_ack`` is checked 0 only from the fourth ``reg_clk`` cycle after
   ``reg_rst_n`` falls. The interface specification (3.2) gives it as 0 from
   the second cycle of the reset, which is the third cycle after the fall at

@@ -3080,6 +3080,7 @@ module plcr_tb;
     files.push_back("tests/cases/short_core_reset_profile_write.case");
     files.push_back("tests/cases/short_core_reset_meter_read.case");
     files.push_back("tests/cases/reg_req_held_through_reset.case");
+    files.push_back("tests/cases/reg_reset_request_taken.case");
     files.push_back("tests/cases/outputs_in_first_reset_cycle.case");
     files.push_back("tests/cases/bist_mode_with_reset.case");
     files.push_back("tests/cases/restamp_forward_distance_8.case");
