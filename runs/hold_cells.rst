@@ -474,3 +474,66 @@ reset stage and flag add four flops to the core domain. Eleven cells sit
 on a net that feeds an SI pin and other loads, all from the shift step on
 the register-port domain and its synchronizers, each with more than 50 ps
 of hold slack at FF in its mode.
+
+10. Hold cells of run 25
+========================
+
+Run 25 built the RTL of commit ``f331c6c`` from a clean clone
+(runs/README.rst, 3.37). The cells are those of its final database, traced
+with sign-off's extraction at FF by ``make hold-cells HOLD_RUN="run 25"``
+in that clone.
+
+    Hold cells of run 25 by the endpoint that they serve (2302 cells, 231.8 um2).
+    Path figures are means over the worst hold path through each cell: shift mode for
+    scan links and chain heads, func mode for the rest.
+
+    ====================================  =====  ========  ======  ========  ======  ========  =====  =================  =============  ===========  =============  ==============
+    Class                                 Cells  Area um2  by cts  by shift  by grt  by later  on QN  capture-launch ps  clock-to-Q ps  lib hold ps  hold cells ps  worst slack ps
+    ====================================  =====  ========  ======  ========  ======  ========  =====  =================  =============  ===========  =============  ==============
+    Scan link, SI pins only               320    32.6      2       318       0       0         319    63.7               67.2           5.0          40.0           42.1
+    Scan link, SI and functional loads    14     1.4       0       14        0       0         12     81.4               60.3           4.3          59.7           48.3
+    Chain head (scan_in to the first SI)  1      0.1       0       1         0       0         0      -                  -              -2.5         198.9          123.6
+    Register to register (D or logic)     1547   155.2     1335    121       91      0         1272   46.3               51.3           11.4         43.6           23.1
+    SRAM input pins                       3      0.2       0       0         3       0         0      11.6               55.5           50.0         29.8           34.7
+    Input ports to registers              417    42.2      276     127       14      0         0      -                  -              -3.2         103.2          37.3
+    All                                   2302   231.8     1613    581       108     0         1603
+    ====================================  =====  ========  ======  ========  ======  ========  =====  =================  =============  ===========  =============  ==============
+
+    Hold cells of run 25 by what each drives directly.
+
+    =========================  =====
+    Drives                     Cells
+    =========================  =====
+    other logic                1550
+    SI pins only               320
+    D pins only                251
+    another hold cell          166
+    an SI pin and other loads  12
+    SRAM pins only             3
+    =========================  =====
+
+    Hold cells of run 25 whose output net feeds an SI pin and other loads: 12.
+
+    ========  ============  =====  ==============================================  ===================================================  ========
+    Cell      Drives        Step   Worst hold path from                            to                                                   slack ps
+    ========  ============  =====  ==============================================  ===================================================  ========
+    hold7093  SI:1,logic:1  shift  u_reg_core.core_rdata[1]$_SDFF_PP0_/QN          u_reg_port.reg_rdata[1]$_SDFF_PP0_/D                 48.30
+    hold7119  SI:1,logic:1  shift  u_reg_core.core_rdata[13]$_SDFF_PP0_/QN         u_reg_port.reg_rdata[13]$_SDFF_PP0_/D                58.02
+    hold7204  SI:1,logic:2  shift  u_reg_port.u_done_sync.q$_DFF_P_/QN             u_reg_port.state[2]$_DFF_P_/SI                       66.28
+    hold7206  SI:1,logic:1  shift  u_reg_port.reset_seen$_DFF_P_/QN                u_reg_port.stale_request$_DFFE_PP_/SI                56.52
+    hold7211  SI:1,logic:1  shift  u_reg_core.core_rejected$_DFF_P_/QN             u_reg_core.core_rdata[24]$_SDFF_PP0_/SI              51.38
+    hold7254  SI:1,logic:1  shift  u_reg_core.core_rdata[0]$_SDFF_PP0_/QN          u_us.u_counters.g_counter[7].value[3]$_SDFF_PP0_/SI  50.45
+    hold7266  SI:1,logic:1  shift  u_reg_port.flush_req$_SDFFE_PP0P_/QN            u_reg_port.u_flush_ack_sync.stage1$_DFF_P_/SI        50.83
+    hold7269  SI:1,logic:1  shift  u_reset.u_reg_sync.stage1$_DFF_P_/QN            u_reset.u_reg_sync.domain_rst$_DFF_P_/SI             56.69
+    hold7275  SI:1,logic:1  shift  u_reg_port.u_done_sync.stage1$_DFF_P_/QN        u_reg_port.u_done_sync.q$_DFF_P_/SI                  51.33
+    hold7277  SI:1,logic:1  shift  u_reg_port.u_core_reset_sync.stage1$_DFF_P_/QN  u_reg_port.u_core_reset_sync.q$_DFF_P_/SI            51.28
+    hold7282  SI:1,logic:1  shift  u_reg_port.request_history[0]$_DFF_P_/QN        u_reg_port.state[1]$_DFF_P_/SI                       51.23
+    hold7286  SI:1,logic:1  shift  u_reg_port.u_flush_ack_sync.stage1$_DFF_P_/QN   u_reg_port.u_flush_ack_sync.q$_DFF_P_/SI             52.18
+    ========  ============  =====  ==============================================  ===================================================  ========
+
+Run 25 took 2,302 cells against 2,393 in run 23, 91 fewer: 83 fewer on
+input ports (417 against 500) and 23 fewer at the SRAM inputs (3 against
+26), 24 more between registers. The layout is new, so the repairs met
+other wires and another tree. Twelve
+cells sit on a net that feeds an SI pin and other loads, all from the shift
+step, each with at least 48 ps of hold slack at FF in its mode.
