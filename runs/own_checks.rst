@@ -70,6 +70,40 @@ the project's own model, and the SRAMs are the project's overwrite models.
 2. Results
 ==========
 
+The checks ran on run 25's final database (``vtswap/6_final.odb`` and
+``6_final.v``, the register-port mend of commit ``f331c6c``) by ``make
+test-results`` and ``make own-checks`` in run 25's clone after its sign-off
+run (runs/README.rst, 3.37), with sign-off's extracted SS SPEF of that run.
+Every check passed, the RTL legs of ``reset_x`` included.
+
+===========  ================================================================
+Key          Run 25, final database
+===========  ================================================================
+scan_shift   PASS: 16 chains of 268 to 269 flops, all 4,289 scan flops
+             shifted, chain 0 inverting, chain order file in agreement for
+             all 16 chains
+reset_x      PASS: 9 control outputs known in all 415 samples, RTL,
+             synthesized and laid-out netlists, func and bist modes
+macro_slack  PASS: 334.7 ps to SRAM inputs, 243.4 ps from read data,
+             extracted wires (estimate)
+slvt_share   PASS: 2,082 of 28,471 cells, 7.3%
+ir_bist      PASS: 44.4 mW, VDD 12.50 mV (1.79%), VSS 13.10 mV (1.87%)
+             (estimate)
+outline      PASS: core as CORE_AREA, 262.44 x 131.22 um, aspect 2.00,
+             starting utilization 53.4%
+port_skew    PASS: a record, core-clock port registers 270.3 to 297.6 ps
+             at SS (mean 287.8, spread 27.3 ps)
+lef          PASS: 7 items, 308 signal pins on M4 (187) and M5 (121), 25
+             M7 shapes each for VDD and VSS
+liberty      PASS: 9 items, 211 setup, 209 hold and 76 clock-to-output
+             arcs at each corner, FF 1.58 to 1.86 times faster
+===========  ================================================================
+
+Sign-off's port-skew item, which measures the core-clock port registers
+against the mean arrival of all registers, passed at 40.5 ps at SS. The
+latest port register is on the upstream decisions (297.6 ps) and the
+earliest on the downstream descriptors (270.3 ps).
+
 The checks ran on run 23's final database (``vtswap/6_final.odb`` and
 ``6_final.v``, the mended reset edges of commit ``61a04f6``) at the end of
 run 24's ``make signoff`` (runs/README.rst, 3.36), with sign-off's

@@ -19,9 +19,10 @@ bad inputs of section 5.
 The same runs were repeated on the final netlists of run 14, the database
 of release 1.0, of run 16, the build of commit ``2952ee1`` on which release
 1.1 rests, of run 21, the build of commit ``e24fea3`` on which release 1.2 rests,
-and of run 23, the build of the mended reset edges on which release 1.3
-rests (run 24), each by its ``make signoff`` (sections 1.1 to 1.4), with
-the same results but for the chain lengths of 1.4. Sections 2 to 5 give the earlier runs on run 12 in full.
+of run 23, the build of the mended reset edges on which release 1.3
+rests (run 24), each by its ``make signoff``, and of run 25, the build of
+the register-port mend (sections 1.1 to 1.5), with the same results but
+for the chain lengths of 1.4 and 1.5. Sections 2 to 5 give the earlier runs on run 12 in full.
 
 The SRAMs are simulated with the project's overwrite models
 (``model/sram``), which have the macros' pins and no timing. Pass and fail
@@ -159,6 +160,23 @@ only bits 5, 18 and 9 (estimate, abstract SRAM models);
 found all 4,289 scan flops known in 4 captures. The mended RTL has four
 more flops than run 21's, so chain 0 holds 269 and the others 268, and
 chain 0 is the one that inverts.
+
+1.5 Runs on run 25
+------------------
+
+``make test-results`` in run 25's clone (commit ``3eebb75``, the
+register-port mend of ``f331c6c``; runs/README.rst, 3.37) ran on
+``build/flow/results/asap7/plcr/vtswap/6_final.v``, run 25's final
+netlist, and its chain file on 25 Dec 2026 after the sign-off run, whose
+bench and gatesim runs ``bist`` and ``bist_fault`` also passed on the same
+netlist. ``test-bist-map`` passed for NUM_BANKS 6 to 10;
+``test-bist-rtl`` and ``test-bist-gate`` took 5,123 cycles with
+``BIST_STATUS`` 0x00000001 and ``BIST_FAIL`` 0x00000000, and the faults
+in ``u_us.g_bank[5]``, ``u_ds.u_profile`` and ``u_us.u_refund_ram`` set
+only bits 5, 18 and 9 (estimate, abstract SRAM models);
+``test-scan-shift`` passed 19 items (16 chains of 268 to 269 flops, all
+4,289 scan flops shifted, chain file in agreement, chain 0 inverting);
+``test-scan-x`` found all 4,289 scan flops known in 4 captures.
 
 2. Memory BIST
 ==============
