@@ -74,7 +74,10 @@ The checks ran on run 25's final database (``vtswap/6_final.odb`` and
 ``6_final.v``, the register-port mend of commit ``f331c6c``) by ``make
 test-results`` and ``make own-checks`` in run 25's clone after its sign-off
 run (runs/README.rst, 3.37), with sign-off's extracted SS SPEF of that run.
-Every check passed, the RTL legs of ``reset_x`` included.
+Every check passed, the RTL legs of ``reset_x`` included. Run 26's ``make
+signoff``, the clean build of release 1.4, rebuilt the same final database
+(the same MD5) and ran every check again at its end, with the same results
+and figures.
 
 ===========  ================================================================
 Key          Run 25, final database

@@ -176,7 +176,9 @@ in ``u_us.g_bank[5]``, ``u_ds.u_profile`` and ``u_us.u_refund_ram`` set
 only bits 5, 18 and 9 (estimate, abstract SRAM models);
 ``test-scan-shift`` passed 19 items (16 chains of 268 to 269 flops, all
 4,289 scan flops shifted, chain file in agreement, chain 0 inverting);
-``test-scan-x`` found all 4,289 scan flops known in 4 captures.
+``test-scan-x`` found all 4,289 scan flops known in 4 captures. Run 26's
+``make signoff``, the clean build of release 1.4, rebuilt the same final
+netlist and ran the same runs with the same results.
 
 2. Memory BIST
 ==============

@@ -11,73 +11,66 @@ port, March C− memory BIST and full scan. It is specified in
 ordering rules), and `doc/integration.rst` is the datasheet for chip
 integration.
 
-![Routed layout of run 23](doc/images/plcr_routed.png)
+![Routed layout of run 25](doc/images/plcr_routed.png)
 
 ## Status
 
-Release 1.3 (commit `7dc9b9e`) is the last release (section Releases). Its
-sign-off run read `SIGNOFF PASS`, but the RTL leg of the own check `reset_x`
-missed, so it is not signed off in full (open items below). Its layout is run 23's: `make signoff SIGNOFF_ARGS=--record` on
-8 threads in a clean clone of commit `61a04f6`, the RTL with the mended
-reset edges (section Reset edges), built from RTL to GDS. Run 23's own
-sign-off read `SIGNOFF FAIL` on two groups that the layout does not touch:
-`rebuilt`, because the committed views were still run 20's, and
-`crossings`, whose configuration named the reset acknowledge's flop by
-its RTL name. The views, the record and the corrected name were
-committed, and run 24 is `make signoff` in run 23's clone brought to
-commit `59240ca`. The flow's results were up to date there, so the make
-rebuilt the extraction, the hand-off views and everything after them on
-run 23's final database (runs/README.rst, 3.36). Run 24's verdict:
+Release 1.4 (commit `2ac76ab`) is the last signed-off state (section
+Releases). Its layout is run 26's: `make signoff` on 8 threads in a clean
+clone of commit `2ac76ab` with an empty build folder, built from RTL to
+GDS. That commit holds the RTL of the register-port mend (`f331c6c`) and
+the hand-off views and record of run 25, the build of the same RTL that
+wrote them (runs/README.rst, 3.37). Run 26's verdict:
 
     PASS  rebuilt      7 of 7 items passed, 1 s
-    PASS  crossings    9 of 9 items passed, 534 s
-    PASS  mutants      2 of 2 items passed, 1441 s
+    PASS  crossings    9 of 9 items passed, 212 s
+    PASS  gatesim      24 of 24 items passed, 1452 s
+    PASS  drc          3 of 3 items passed, 1531 s
+    PASS  mutants      2 of 2 items passed, 1637 s
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS plcr: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The tables below are run 24's, on run 23's layout. The not-applicable
-groups have nothing to judge there: no frozen database is named, ASAP7
-has no antenna rules, the block holds no hardened block and no fault is
-planted. `rebuilt` compared the views committed in `handoff/` with the
-ones that the same make rebuilt, and `record` compared the run with
-`runs/signoff.csv`, which run 23 wrote. The own checks ran at the end of
-the same make on the final database. Timing figures on paths that touch
-the SRAMs, power and IR rest on the abstract SRAM views and the
-specification's SRAM powers and are estimates.
+The tables below are run 26's. The not-applicable groups have nothing to
+judge there: no frozen database is named, ASAP7 has no antenna rules, the
+block holds no hardened block and no fault is planted. `rebuilt` compared
+the views committed in `handoff/` with the ones that the same make
+rebuilt, and `record` compared the run with `runs/signoff.csv`, which run
+25 wrote. The own checks ran at the end of the same make on the final
+database. Timing figures on paths that touch the SRAMs, power and IR rest
+on the abstract SRAM views and the specification's SRAM powers and are
+estimates.
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C | worst setup slack +32.2 ps over every mode and corner, extracted | run 24, sign-off |
-| Hold at FF (every mode) | +13.6 ps at FF, +30.8 ps at SS, in `func`, `bist` and `shift` | run 24, sign-off |
-| Clock skew at the port registers ≤ 50 ps | 30.3 ps at SS, 24.6 at TT, 20.2 at FF, none over | run 24, sign-off |
-| Clock slew at TT ≤ 60 ps | 35.5 ps | run 24, sign-off |
-| Slew, capacitance, fanout within Liberty and SDC limits | no pin over; worst slew 0.303 ns at SS against 0.32 | run 24, sign-off |
-| One descriptor and one refund per slot per direction | 4.0 cycles per decision, 4.0 cycles per refund | bench run `workload`, run 24 sign-off |
-| Decision latency ≤ 11 cycles, fixed | 10 cycles in every run (spread 0) | bench, run 24 sign-off |
-| BIST of all 20 macros within 8,000 cycles | 5,123 cycles, per-macro results on the register port | bench run `bist`, run 24 sign-off; runs/test_results.rst |
-| About 25,000 cells at NUM_BANKS = 8 (ceiling 50,000 in the limits). The plan's 50,000 was corrected after the first synthesis gave 25,294 cells at 8 banks, and 9 or 10 banks do not fit the 2:1 outline (runs/README.rst, 3.6) | 24,788 cells synthesized, 28,538 placed in the final database | run 24, sign-off |
-| Outline about 2:1 at 53% starting utilization | die 264.60 × 133.38 µm (35,292 µm², goal at most 35,292.4), core 262.44 × 131.22 µm, 53.4% at the start | run 24, sign-off and own check `outline` |
-| Static IR in the functional workload | VDD 1.27%, VSS 1.23% (sign-off's `ir`, fed at the M7 pins; estimate) | run 24, sign-off |
-| Signal routing on M1 to M7, DRC clean | routed on M2 to M7, 0 router violations, sign-off DRC and LVS passed | run 24, sign-off |
-| Power | 108.5 mW in the functional workload (99.2 mW of it in the SRAM views, an estimate) | run 24, sign-off |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C | worst setup slack +31.9 ps over every mode and corner, extracted | run 26, sign-off |
+| Hold at FF (every mode) | +14.0 ps at FF, +38.8 ps at SS, in `func`, `bist` and `shift` | run 26, sign-off |
+| Clock skew at the port registers ≤ 50 ps | 40.5 ps at SS, 31.3 at TT, 25.4 at FF, none over | run 26, sign-off |
+| Clock slew at TT ≤ 60 ps | 38.9 ps | run 26, sign-off |
+| Slew, capacitance, fanout within Liberty and SDC limits | no pin over; worst slew 0.285 ns at SS against 0.32 | run 26, sign-off |
+| One descriptor and one refund per slot per direction | 4.0 cycles per decision, 4.0 cycles per refund | bench run `workload`, run 26 sign-off |
+| Decision latency ≤ 11 cycles, fixed | 10 cycles in every run (spread 0) | bench, run 26 sign-off |
+| BIST of all 20 macros within 8,000 cycles | 5,123 cycles, per-macro results on the register port | bench run `bist`, run 26 sign-off; runs/test_results.rst |
+| About 25,000 cells at NUM_BANKS = 8 (ceiling 50,000 in the limits). The plan's 50,000 was corrected after the first synthesis gave 25,294 cells at 8 banks, and 9 or 10 banks do not fit the 2:1 outline (runs/README.rst, 3.6) | 24,681 cells synthesized, 28,471 placed in the final database | run 26, sign-off |
+| Outline about 2:1 at 53% starting utilization | die 264.60 × 133.38 µm (35,292 µm², goal at most 35,292.4), core 262.44 × 131.22 µm, 53.4% at the start | run 26, sign-off and own check `outline` |
+| Static IR in the functional workload | VDD 1.27%, VSS 1.23% (sign-off's `ir`, fed at the M7 pins; estimate) | run 26, sign-off |
+| Signal routing on M1 to M7, DRC clean | routed on M2 to M7, 0 router violations, sign-off DRC and LVS passed | run 26, sign-off |
+| Power | 108.6 mW in the functional workload (99.2 mW of it in the SRAM views, an estimate) | run 26, sign-off |
 
-Own checks (run 24, at the end of its `make signoff`, on run 23's final
-database; runs/own_checks.rst). Every check passed except the RTL leg of
-`reset_x`, so the make ended with exit 2 after sign-off's `SIGNOFF PASS`:
+Own checks (run 26, at the end of its `make signoff`; runs/own_checks.rst):
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
-| Macro-pin setup slack ≥ 40 ps in `func` at SS | 372.2 ps into the macros, 205.9 ps from read data, extracted wires (estimate: abstract SRAM models) | own check `macro_slack`, run 24 |
-| SLVT ≤ 28% of cells | 6.0% (1,726 of 28,538 cells) | own check `slvt_share`, run 24 |
-| Scan: 16 chains within one flop | 16 chains of 268 to 269 flops, shift simulated through every chain | own check `scan_shift`, run 24 |
-| Static IR ≤ 2% per rail, every macro in BIST | VDD 1.79%, VSS 1.87% with every SRAM in BIST (estimate: SRAM powers of the requirements) | own check `ir_bist`, run 24 |
-| No unknown control output after reset | 9 control outputs known in all 415 samples on the synthesized and laid-out netlists, `func` and `bist`; the RTL leg missed: Icarus does not compile `rtl/plcr_reg_core.sv` line 232 (an enumerated value chosen by a conditional operator) | own check `reset_x`, run 24 |
+| Macro-pin setup slack ≥ 40 ps in `func` at SS | 334.7 ps into the macros, 243.4 ps from read data, extracted wires (estimate: abstract SRAM models) | own check `macro_slack`, run 26 |
+| SLVT ≤ 28% of cells | 7.3% (2,082 of 28,471 cells) | own check `slvt_share`, run 26 |
+| Scan: 16 chains within one flop | 16 chains of 268 to 269 flops, shift simulated through every chain | own check `scan_shift`, run 26 |
+| Static IR ≤ 2% per rail, every macro in BIST | VDD 1.79%, VSS 1.87% with every SRAM in BIST (estimate: SRAM powers of the requirements) | own check `ir_bist`, run 26 |
+| No unknown control output after reset | 9 control outputs known in all 415 samples on the RTL and on the synthesized and laid-out netlists, `func` and `bist` | own check `reset_x`, run 26 |
 
-## Reset edges (release 1.3)
+## Reset edges (releases 1.3 and 1.4)
 
-Four faults at the edges of a reset were mended in the RTL after freeze,
+Five faults at the edges of a reset were mended in the RTL after freeze,
 each with a bench test that fails on the older RTL (runs/function.rst,
-1.1):
+1.1), the first four in release 1.3 and the fifth in release 1.4:
 
 - a register command that met a short core reset could run after it on
   the staging that the reset cleared, while the register side had
@@ -91,27 +84,33 @@ each with a bench test that fails on the older RTL (runs/function.rst,
   value through the first cycle of a core reset. The core reset is now one
   register after its synchronizer, and these outputs clear from the
   synchronizer's last stage, so the core reset takes effect one `clk` edge
-  later than before (doc/interface.rst, 3.2).
+  later than before (doc/interface.rst, 3.2);
+- a register command first sampled at the last `reg_clk` edge before the
+  synchronized register-port reset was forwarded, executed, and after the
+  flush executed again. A request that the port has taken when that reset
+  acts, and that stays high through it, now completes with the aborted
+  bit and runs at most once (doc/interface.rst, 6.4).
 
-The figures of the new layout against release 1.2's:
+The figures of each layout:
 
-| Item | Run 21 (release 1.2) | Runs 23 and 24 (release 1.3) |
-|---|---|---|
-| Sign-off | `SIGNOFF PASS`, then `--release` | run 23 `SIGNOFF FAIL` (rebuilt, crossings), run 24 `SIGNOFF PASS`, 30 passed, then `--release` |
-| Registers | 4,285 | 4,289 (the extra reset stage, the flag and its acknowledge synchronizer) |
-| Hold cells (three repairs) | 2,150 | 2,393 (runs/hold_cells.rst, 9), against at most 2,800 |
-| Hold cells on a net with an SI pin and other loads | 16 | 11, each listed in runs/hold_cells.rst, 9 |
-| Standard-cell power, functional workload at TT | 9.272 mW | 9.213 mW |
-| Standard-cell area | 4,294.4 µm² | 4,322.9 µm² |
-| Worst setup slack, every mode and corner | +30.7 ps | +32.2 ps |
-| Worst hold slack | +14.2 ps (FF) | +13.6 ps (FF) |
-| Port-register skew, SS/TT/FF (at most 50 ps) | 22.6/19.4/17.5 ps | 30.3/24.6/20.2 ps |
-| Clock slew at TT (at most 60 ps) | 33.2 ps | 35.5 ps |
-| Worst signal slew at SS (at most 0.32 ns) | 0.297 ns | 0.303 ns |
-| Clock-tree power | 3.995 mW | 3.960 mW |
+| Item | Run 21 (release 1.2) | Runs 23 and 24 (release 1.3) | Run 26 (release 1.4) |
+|---|---|---|---|
+| Sign-off | `SIGNOFF PASS`, then `--release` | run 23 `SIGNOFF FAIL` (rebuilt, crossings), run 24 `SIGNOFF PASS`, 30 passed, then `--release`; own check `reset_x` missed its RTL leg | run 26 `SIGNOFF PASS`, 30 passed (rebuilt 7/7, record 21/21), every own check passed, then `--release` |
+| Registers | 4,285 | 4,289 (the extra reset stage, the flag and its acknowledge synchronizer) | 4,289 |
+| Synthesized cells | 24,678 | 24,788 | 24,681 |
+| Hold cells (three repairs) | 2,150 | 2,393 (runs/hold_cells.rst, 9), against at most 2,800 | 2,302 (runs/hold_cells.rst, 10) |
+| Hold cells on a net with an SI pin and other loads | 16 | 11, each listed in runs/hold_cells.rst, 9 | 12, each listed in runs/hold_cells.rst, 10 |
+| Standard-cell power, functional workload at TT | 9.272 mW | 9.213 mW | 9.348 mW |
+| Standard-cell area | 4,294.4 µm² | 4,322.9 µm² | 4,325.0 µm² |
+| Worst setup slack, every mode and corner | +30.7 ps | +32.2 ps | +31.9 ps |
+| Worst hold slack | +14.2 ps (FF) | +13.6 ps (FF) | +14.0 ps (FF) |
+| Port-register skew, SS/TT/FF (at most 50 ps) | 22.6/19.4/17.5 ps | 30.3/24.6/20.2 ps | 40.5/31.3/25.4 ps |
+| Clock slew at TT (at most 60 ps) | 33.2 ps | 35.5 ps | 38.9 ps |
+| Worst signal slew at SS (at most 0.32 ns) | 0.297 ns | 0.303 ns | 0.285 ns |
+| Clock-tree power | 3.995 mW | 3.960 mW | 4.034 mW |
 
-The layout is new, so pin positions moved within their planned edges,
-and a top must take the LEF of this release.
+Each release has a new layout, so pin positions moved within their
+planned edges, and a top must take the LEF of the release it uses.
 
 ## Hold cells and clock power (release 1.2)
 
@@ -167,6 +166,18 @@ less), with 947 instances against 1,075; it is reported, not a target.
 
 ## Releases
 
+Release 1.4 (commit `2ac76ab`) rests on run 26, `make signoff` in a clean
+clone of that commit, which rebuilt every level from RTL to GDS and
+compared the hand-off views committed in `handoff/` and the record in
+`runs/signoff.csv` (both of run 25) with its own. After the make's views
+were built, `signoff run signoff/plcr.toml --release -j 6` in the same
+clone, on the same database, applied the release bars:
+
+    PASS  rebuilt      7 of 7 items passed, 1 s
+    PASS  mutants      2 of 2 items passed, 2180 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS plcr: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Release 1.3 (commit `7dc9b9e`) rests on run 23's layout (commit `61a04f6`,
 the mended reset edges), signed off by run 24 (commit `59240ca`) with the
 hand-off views committed in `handoff/`. After run 24's `make signoff`,
@@ -179,6 +190,9 @@ same database, applied the release bars and compared the run with
     PASS  mutants      2 of 2 items passed, 1912 s
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS plcr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The RTL leg of the own check `reset_x` did not compile on release 1.3, so
+it is not signed off in full; release 1.4 mends that.
 
 Release 1.2 (commit `ea5b388`) rests on run 21 (commit `e24fea3`) and the hand-off views
 committed in `handoff/`, which sign-off's `rebuilt` group compared with
@@ -200,13 +214,6 @@ are not kept in the repository: each release is named here by its commit.
 
 Open items that sign-off does not judge:
 
-- the RTL leg of the own check `reset_x` misses on release 1.3: Icarus
-  stops at `rtl/plcr_reg_core.sv` line 232, where the mended register
-  core picks the next state of `DONE` with a conditional operator between
-  two enumerated values. The netlist legs passed. Commit `f331c6c` picks
-  it by if-else, and both RTL legs pass there; its layout is not yet
-  built;
-
 - the routed ECO stage (`make eco`): this OpenROAD's detailed router
   reworks the whole layout on a routed database, and the stage has not
   converged (runs/README.rst, 3.26 and 3.29). `make signoff` does not use
@@ -214,8 +221,8 @@ Open items that sign-off does not judge:
   routed database by `flow/eco_vt.tcl`;
 - the Liberty views are written without derates, because
   `write_timing_model` sets the SDC's derates aside while it times the
-  block (`make check-liberty-arc` misses by 31.5 ps at SS and 13.5 ps at FF on run 23's final database),
-  so a top
+  block (`make check-liberty-arc` misses by 30.7 ps at SS and 12.6 ps
+  at FF on run 25's final database), so a top
   that applies its own 5% keeps only 5% of the SRAMs' 10%
   (doc/integration.rst, 9.2);
 - mutant survivors 0, 3 and 9 (runs/function.rst, section 3);
@@ -232,9 +239,9 @@ Open items that sign-off does not judge:
 `build/handoff/`. `make signoff` builds them from a sign-off run of the
 `parasitics` check alone before the full sign-off run, and writes
 `build/handoff/notes.txt`, which says where each came from, after it.
-The LEF, Liberty, SDC and chain order views of run 23 are committed in
+The LEF, Liberty, SDC and chain order views of run 25 are committed in
 `handoff/` (handoff/README.rst), and sign-off compares them with the
-rebuilt ones: in run 24 all 7 `rebuilt` items passed.
+rebuilt ones: in run 26 all 7 `rebuilt` items passed.
 
 | View | File | Content |
 |---|---|---|
@@ -253,9 +260,11 @@ checks `lef` and `liberty` read those two back (runs/own_checks.rst).
 ## RTL freeze and outline
 
 The RTL was frozen at commit `a67d49a` (the restructured refill stages).
-It changed after freeze only for four faults at the edges of a reset, at
-commits `69c5fc1` and `61a04f6`, each named there with the bench test that
-fails on the older RTL (runs/function.rst, 1.1, and runs/README.rst, 3.36).
+It changed after freeze only for five faults at the edges of a reset, at
+commits `69c5fc1`, `61a04f6` and `f331c6c`, each named there with the bench
+test that fails on the older RTL (runs/function.rst, 1.1, and
+runs/README.rst, 3.36 and 3.37); `f331c6c` also rewrites one next-state
+choice that Icarus did not compile, without a change of function.
 A later RTL change needs a reason from a report, a review or a failing
 test, named in its commit and in `runs/`. The outline follows from the first synthesis at NUM_BANKS = 8
 (runs/README.rst, 3.2): 3,139 µm² of cells, 303 µm² for the scan swap,
